@@ -1,0 +1,225 @@
+Gusset-LLR design plan
+======================
+
+Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT receiver. One instance serves one PON port, and the OLT chip carries 16 of them. The deserializer delivers 12.4416 Gbaud NRZ as 12 six-bit samples per cycle of the 1.0368 GHz core clock (964.5 ps). For each upstream burst we seed a feed-forward equalizer from the ONU's stored taps, train it on the preamble, histogram the equalized preamble, estimate the pattern-dependent means and the noise variance, and derive the burst's LLR offsets and scales. The payload waits in a symbol buffer until that estimate is ready and then leaves the east edge as 12 six-bit LLRs per cycle for the LDPC decoder. The block is built flat in ASAP7 with OpenROAD-flow-scripts, with 17 SRAM macros, full scan and memory BIST.
+
+What is seen at the ports and registers, and every rule of order and contention, is in the interface document. This plan gives the arithmetic, the units, the budgets and the physical design.
+
+Units
+-----
+
+The twelve lanes are twelve consecutive symbols of one serial stream, so every lane uses the same channel estimate. Lane 0 is the earliest symbol of a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Feed-forward equalizer
+     - ``ffe``
+     - 12 lane filters of ``FFE_TAPS`` taps, the sign-sign LMS trainer with its DC term, coefficient broadcast registers
+   * - Coefficient store
+     - ``coef_store``
+     - One ``fakeram_256x64``, seed staging, write-back, ring seed accesses and the post-reset invalidation
+   * - Histogram unit
+     - ``hist``
+     - 12 lane histograms, each a read-modify-write pipeline with same-bin forwarding around its own macro
+   * - Estimator
+     - ``est``
+     - Sweep sequencer, three registered levels of sweep tree, moment accumulators, dividers
+   * - Symbol buffer
+     - ``symbuf``
+     - 256 words of 128 bits in four macros, payload words only
+   * - LLR mapper
+     - ``llr_map``
+     - Parameter queue of four bursts, grant counter, offset subtract, scale multiply, round and saturate, east output registers
+   * - Burst sequencer
+     - ``burst_seq``
+     - Descriptor register and window, burst timeline, post-reset clear, status counters
+   * - Register ring node
+     - ``ring_node``
+     - Ring hop, ring-domain register file, configuration, command and status crossings
+   * - Memory BIST
+     - ``mbist_ctrl``, collars in ``rtl/mem``
+     - March C- controller on the core clock, one collar in each macro wrapper
+
+Arithmetic
+----------
+
+Every number below is an integer. ``>>>`` is an arithmetic shift right (a floor division by a power of two), ``trunc`` rounds a quotient toward zero, ``sat9``, ``sat6`` and ``sat17`` clamp to the two's complement range of that many bits, and ``g(v)`` is +1 for v >= 0 and -1 otherwise. The reference model implements exactly these formulas.
+
+Symbols are numbered across cycles, so symbol ``n = 12t + i`` is lane i of cycle t, and ``x[n]`` is its six-bit sample. Within a burst that started at cycle ``t0`` we use the burst cycle ``j = t - t0`` and the burst symbol ``m = 12j + i``.
+
+Equalizer
+~~~~~~~~~
+
+With T taps (``FFE_TAPS``, odd, planned 5) and centre ``C = (T-1)/2``, each symbol is filtered with the taps and DC term of its cycle::
+
+    s[n] = sum over k = 0 .. T-1 of c_k(j) * x[n + C - k]
+    y[n] = sat9(((s[n] + 4) >>> 3) + dc(j))
+
+Tap 0 therefore weighs the symbol C places later, and tap ``T-1`` the one C places earlier. Lanes near the cycle edge take samples of the cycles before and after. Taps are 9-bit two's complement with 64 as unity, and y is the 9-bit equalized symbol, eight times the sample scale at unity gain. Its pattern bit is 1 when y >= 0.
+
+Training
+~~~~~~~~
+
+The preamble's reference bits come from a 7-bit LFSR loaded with ``PRBS_SEED`` at ``rx_start``. For m = 0, 1, 2 and so on, ``b[m] = s[6] ^ s[5]`` and then ``s = {s[5:0], b[m]}``.
+
+Taps and DC term live in 17-bit accumulators with 8 fraction bits, so ``c_k(j) = a_k(j) >>> 8`` and ``dc(j) = a_dc(j) >>> 8``. At ``rx_start`` (j = 0) each ``a_k`` is loaded with the seed tap times 256 and ``a_dc`` with 0. The update of preamble cycle u, for u = 0 to P-1 and only while ``TRAIN[8]`` is set, is::
+
+    e[m]    = y[m] - (b[m] ? A : -A)
+    d_k(u)  = -(2 ** MU)    * sum over i = 0 .. 11 of g(e[12u+i]) * g(x[12u+i + C - k])
+    d_dc(u) = -(2 ** MU_DC) * sum over i = 0 .. 11 of g(e[12u+i])
+
+where x is indexed by burst symbol here. The trainer is a delayed LMS with a loop delay of exactly ``D = 8`` cycles: for j >= 1 the accumulators are::
+
+    a(j) = sat17(a(j-1) + d(j - D))   when 0 <= j - D <= P - 1
+    a(j) = a(j-1)                     otherwise
+
+so cycle j is filtered with the updates of preamble cycles up to ``j - D``, and the taps are final from cycle ``P - 1 + D`` on. The payload is filtered with the taps of its own cycle, which for its first ``D - 1`` cycles still lack the last updates. The write-back word holds the final taps, with the valid bit set. The DC term is not stored and starts at 0 in every burst.
+
+Histograms
+~~~~~~~~~~
+
+Preamble symbols m = 1 to 12P-1 are counted. Symbol m goes into bin ``v + 32`` of its lane's histogram, where ``v = y[m] >>> 3`` (-32 to 31), and into the 16-bit count of pattern ``2*b[m-1] + b[m]``, which sits in bits ``16p+15:16p`` of the bin's word. Counts saturate at 65535, which P <= 1023 never reaches. A symbol that hits the bin of one of the two symbols before it in the same lane is forwarded, so every count is exact.
+
+Estimate
+~~~~~~~~
+
+The sweep adds the twelve lanes per pattern p and bin, and accumulates for each p the count, the first and the second moment::
+
+    N[p]  = sum of count
+    S1[p] = sum of count * v
+    S2[p] = sum of count * v * v
+
+Means are in units of 1/16 of a bin::
+
+    mean[p] = trunc(16 * S1[p] / N[p]), or 0 when N[p] = 0
+
+For each previous bit q, with ``p0 = 2q`` and ``p1 = 2q + 1``, the pooled sum of squares about the two means is exact and never negative::
+
+    R[q]      = sum over p in {p0, p1} of (256 * S2[p] - 32 * mean[p] * S1[p] + mean[p]^2 * N[p])
+    var[q]    = floor(R[q] / (N[p0] + N[p1])), or 0 when that count is 0
+    offset[q] = (mean[p0] + mean[p1]) >>> 1
+    delta[q]  = mean[p1] - mean[p0]
+    scale[q]  = 0                                          when delta[q] <= 0
+              = 4095                                       when var[q] = 0
+              = min(4095, floor(delta[q] * G * 64 / var[q])) otherwise
+
+where G is ``LLR_GAIN``. The widths follow from P <= 1023: N needs 14 bits, S1 20, S2 24, R 35, var 21 and scale 12.
+
+Mapping
+~~~~~~~
+
+For payload symbol m with equalized value ``y[m]`` and previous pattern bit ``q = (y[m-1] >= 0)``::
+
+    LLR[m] = sat6(((2 * y[m] - offset[q]) * scale[q] + 512) >>> 10)
+
+``2y - offset`` is in the same 1/16-bin units as the means, and the product over 1024 is ``(delta / var) * (G / 16)`` times the distance from the midpoint, which is the Gaussian LLR scaled by the gain. For the first payload symbol, ``y[m-1]`` is the last preamble symbol. Its pattern bit travels in the framing of the burst's first buffer word, because only payload words enter the buffer.
+
+Latency budget
+--------------
+
+From the last preamble cycle at the west pins to the first LLR word of that burst at the east pins, without contention, the limit is 128 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - West input register, equalizer (align, multiply, sum, round, register)
+     - 6
+   * - Histogram update of the last preamble symbol
+     - 4
+   * - Sweep of 64 bins: read, read register, three tree levels, moments
+     - 72
+   * - Means, sums of squares, variances and scales (radix-4 division)
+     - 30
+   * - Buffer read register, subtract, two multiply stages, saturate, east output register
+     - 6
+   * - Total
+     - 118
+
+The RTL's figure is measured by the testbench's workload run.
+
+A burst's payload and the guard after it must last at least 80 cycles, because the sweep reads and clears the histograms in 64 cycles plus its pipeline, and the next burst's preamble must find them clear. The buffer's 256 words cover the 118 cycles of calibration and leave 138 words for grant waits, which are made up during the next preamble and guard.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Coefficient store
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - Single port, one word per ONU
+   * - Histogram
+     - ``fakeregfile_64x64``
+     - 12
+     - 8.36 x 28.0
+     - One per lane, write mask tied high
+   * - Symbol buffer
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - Two wide by two deep, write mask tied high
+
+All have a 218 ps read access, 50 ps setup and hold on every input, signal pins on the west edge in M4 and obstructions on M1 to M4. Their Liberty is typical only, so timing derates them by 10% and every figure that rests on them is an estimate. Each macro sits behind a wrapper in ``rtl/mem`` that holds its BIST collar. Read data is registered straight out of the macro in functional and BIST mode alike, and the collar compares that register, so the collar's input muxes, which are fed by registers, are the only BIST logic on a macro path.
+
+A buffer word is one payload cycle: 12 symbols of 9 bits with their pattern bits in bits 119:0, then the first-of-burst bit (120), the first-of-codeword bit (121) and the pattern bit of the last preamble symbol (122). Bits 127:123 are zero.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk_core``
+     - 964.5 ps
+     - West edge, mid-height, beside the samples
+   * - ``clk_ring``
+     - 10 ns
+     - North edge, asynchronous to ``clk_core``
+
+Every crossing goes through a synchronizer wrapper (``sync_cell``, two flops). Configuration, ring commands and status each cross as held data under a four-phase request and acknowledge, so the data is stable whenever the synchronized request is seen. The constraints bound each crossing and each reset input by ``set_max_delay -ignore_clock_latency`` of one destination period, with ``set_false_path -hold``.
+
+ASAP7 scan flops have no asynchronous reset, so every register has a synchronous reset or none. Clock gates (``clock_gate``, around the kit's ICG with its test enable on ``scan_en``) stop the trainer, the histogram unit, the estimator and the BIST controller outside their windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk_core`` 964.5 ps, ``clk_ring`` 10 ns
+     - ``scan_en`` 0, BIST select 0
+   * - ``shift``
+     - both 5 ns
+     - none on ``scan_en``, which is timed as an input so shift and capture paths are both timed
+   * - ``mbist``
+     - as ``func``
+     - ``scan_en`` 0, BIST select 1
+
+Floorplan
+---------
+
+The outline is wide, at 1.6:1, because the block sits in the receiver's west-to-east datapath. The samples enter on the west edge beside the deserializer, the decoder interface leaves on the east edge, the descriptor comes from the south and the ring and test pins sit on the north edge. The plan's estimate of about 7,000 um2 of cells after scan and 4,635 um2 of macros at 54% utilization gives a core of about 22,000 um2, or 188 x 117 um. The first synthesis fixes these figures, and the outline is frozen at RTL freeze.
+
+Regions are sized by content rather than in equal thirds: about 55 um west for the equalizer, 100 um middle for the histograms and the estimator, and 33 um east for the buffer and mapper, each between 45% and 60% local density. The two histogram rows halve the span of the sweep tree against one row along the long axis. The equalizer-to-buffer bus of 128 bits crosses the middle region with one register stage at mid-die.
+
+Test
+----
+
+Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks, hold at most 800 flops and never end on a synchronizer's first stage. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
