@@ -1,0 +1,45 @@
+# Sign-off configuration of gusset_llr: the implementation's files, modes and lists
+include = "signoff/gusset_llr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/gusset_llr/base/1_synth.v"
+odb = "build/flow/results/asap7/gusset_llr/base/6_final.odb"
+gds = "build/flow/results/asap7/gusset_llr/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# SRAM macros: our own behavioural models, since the shipped regfile models have other ports
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after global placement"
+
+[power]
+workload = "test=workload"
