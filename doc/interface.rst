@@ -132,7 +132,7 @@ A ring reset alone does the following:
 
 * The ring node stops forwarding. ``ring_out_valid`` is low from the third edge on, and ring words that arrive during the reset are dropped.
 * Every ring register returns to its reset value. The core keeps running on the configuration that it last loaded, and traffic is not disturbed.
-* The first ring write after the reset sends the whole ring-side configuration, reset values included, to the core. Software must therefore write all configuration registers again after a ring reset.
+* The first configuration write after the reset sends the whole ring-side configuration, reset values included, to the core. Software must therefore write all configuration registers again after a ring reset.
 * A seed access or BIST start in flight may or may not be carried out, and its result is lost.
 * A ring word in the first ring cycle after the reset is accepted and is taken as a header.
 
@@ -277,12 +277,12 @@ All registers are 16 bits and live in the ring domain, so a read always answers 
      - 0
      - Bursts accepted with a descriptor.
 
-The counters at 0x21 to 0x27 count in the core, wrap at 65536 and are cleared only by a core reset. They and the ``STATUS`` bits 1 to 12 reach the ring as a snapshot that is renewed about every 100 ns, so a read shows the core's state of a little earlier. ``STATUS[5]`` is set when a BIST start is refused and cleared when one is accepted. ``STATUS[3]``, ``[4]`` and ``[12:8]`` keep the result of the last BIST run until the next start or a core reset.
+The counters at 0x21 to 0x27 count in the core, wrap at 65536 and are cleared only by a core reset. They and the ``STATUS`` bits 1 to 12 reach the ring as a snapshot that is renewed about every 100 ns, so a read shows the core's state of a little earlier. While the core is in reset or has not yet loaded its configuration, the snapshot shows ``STATUS[1]`` to ``[12]`` and the counters as zero, so a stale core ready is never seen. ``STATUS[5]`` is set when a BIST start is refused and cleared when one is accepted. ``STATUS[3]``, ``[4]`` and ``[12:8]`` keep the result of the last BIST run until the next start or a core reset.
 
 Configuration transfer
 ----------------------
 
-Registers 0x01 to 0x07 form the configuration. The ring node sends all of them to the core together as held data under a four-phase request and acknowledge. A transfer starts when a configuration register has been written since the last transfer began, or when the core asks for a configuration after its reset. ``STATUS[0]`` is high from a configuration write until a transfer that includes it has been loaded by the core. A burst takes the configuration in force at its ``rx_start`` and keeps it to its end.
+Registers 0x01 to 0x07 form the configuration. The ring node sends all of them to the core together as held data under a four-phase request and acknowledge. A transfer starts when a configuration register has been written since the last transfer began (even with an unchanged value), or when the core asks for a configuration after its reset. ``STATUS[0]`` is high from a configuration write until a transfer that includes it has been loaded by the core. A burst takes the configuration in force at its ``rx_start`` and keeps it to its end.
 
 A reset of either side returns the handshake to idle. A write that has not been loaded when the core is reset is loaded after the reset, with the rest of the configuration. A transfer in flight at a ring reset is dropped.
 
@@ -322,9 +322,9 @@ A burst is waiting from its ``rx_start`` until the mapper has sent its last LLR 
 Coefficient seeds
 -----------------
 
-The coefficient store holds one 64-bit word for each ONU ID. Bit 63 is a valid bit and bits ``9k+8:9k`` hold tap ``k`` as a 9-bit two's complement number (taps 0 to 4). Other bits are zero. A burst with a matched descriptor starts from the stored taps of its ONU if the word is valid, and otherwise from the default taps (tap 2 is 64, the rest 0). After its preamble the burst's trained taps are written back to its ONU's word with the valid bit set, when ``TRAIN[9]`` is set. The seed is read after any write-back that is still pending, so a burst always starts from the latest taps of its ONU.
+The coefficient store holds one 64-bit word for each ONU ID. Bit 63 is a valid bit and bits ``9k+8:9k`` hold tap ``k`` as a 9-bit two's complement number, for taps 0 to ``FFE_TAPS - 1`` (0 to 2 in this design, whose ``FFE_TAPS`` is 3). The other bits are stored as written and have no effect. A burst with a matched descriptor starts from the stored taps of its ONU if the word is valid, and otherwise from the default taps (the centre tap is 64, the others 0). A trained write-back word has zeros in the other bits. After its preamble the burst's trained taps are written back to its ONU's word with the valid bit set, when ``TRAIN[9]`` is set. The seed is read after any write-back that is still pending, so a burst always starts from the latest taps of its ONU.
 
-Software reads and writes seed words with ``SEED_ONU``, ``SEED_DATA0`` to ``SEED_DATA3`` and ``SEED_CMD``. Writing ``SEED_CMD[0]`` or ``[1]`` posts one access and sets busy. The core carries it out and returns, and busy falls while done rises. A read loads ``SEED_DATA0`` to ``SEED_DATA3`` with the stored word when done rises. A write to ``SEED_CMD`` or ``BIST_CMD`` while busy is ignored. Software should not change ``SEED_ONU`` or ``SEED_DATA`` while busy.
+Software reads and writes seed words with ``SEED_ONU``, ``SEED_DATA0`` to ``SEED_DATA3`` and ``SEED_CMD``. Writing ``SEED_CMD[0]`` or ``[1]`` posts one access and sets busy, and with both bits set it posts a write. The core carries it out and returns, and busy falls while done rises. Done rises only once two status snapshots have arrived after the core's answer, so ``STATUS`` already shows the outcome when software sees done. A write of ``SEED_CMD`` with neither bit, or of ``BIST_CMD`` without bit 0, posts nothing, and an inject index of 17 or more injects no fault. A read loads ``SEED_DATA0`` to ``SEED_DATA3`` with the stored word when done rises. A write to ``SEED_CMD`` or ``BIST_CMD`` while busy is ignored. The access takes ``SEED_ONU`` and ``SEED_DATA0`` to ``SEED_DATA3`` as they were when ``SEED_CMD`` was written, so writing them while busy prepares the next access and does not change the one in flight.
 
 A seed write and the trainer's write-back can meet on one ONU. The rules give the ring's value the last word:
 
@@ -354,7 +354,7 @@ The result is ``STATUS[3]`` done, ``STATUS[4]`` pass and ``STATUS[12:8]``, the i
 Codewords and grants
 --------------------
 
-The payload of a burst is cut into codewords of ``CW_LEN`` cycles from its first payload cycle. The last codeword may be shorter. Every cycle with ``dec_cw_strobe`` high adds one grant, and up to 15 grants are held; further strobes are lost. The mapper sends the first word of a codeword only while a grant is held and uses it up with that word. Bursts leave in the order of their ``rx_start``, and the words of a burst in the order received. Inside a codeword the block sends one word per cycle once the burst's calibration is ready, without gaps.
+The payload of a burst is cut into codewords of ``CW_LEN`` cycles from its first payload cycle. The last codeword may be shorter. Every cycle with ``dec_cw_strobe`` high adds one grant, and up to 15 grants are held; further strobes are lost. A strobe seen while 15 are held and a codeword starts leaves 15 held. The mapper sends the first word of a codeword only while a grant is held and uses it up with that word. Bursts leave in the order of their ``rx_start``, and the words of a burst in the order received. Inside a codeword the block sends one word per cycle once the burst's calibration is ready, without gaps.
 
 The block stores up to 256 payload words. A payload word that finds the store full is dropped with the rest of its burst, and the burst is counted in ``OVERFLOW``. Its LLRs up to that word are still sent, so its last codeword is short.
 

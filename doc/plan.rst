@@ -54,7 +54,7 @@ Symbols are numbered across cycles, so symbol ``n = 12t + i`` is lane i of cycle
 Equalizer
 ~~~~~~~~~
 
-With T taps (``FFE_TAPS``, odd, planned 5) and centre ``C = (T-1)/2``, each symbol is filtered with the taps and DC term of its cycle::
+With T taps (``FFE_TAPS``, odd, 3 to 7) and centre ``C = (T-1)/2``, each symbol is filtered with the taps and DC term of its cycle::
 
     s[n] = sum over k = 0 .. T-1 of c_k(j) * x[n + C - k]
     y[n] = sat9(((s[n] + 4) >>> 3) + dc(j))
@@ -82,7 +82,7 @@ so cycle j is filtered with the updates of preamble cycles up to ``j - D``, and 
 Histograms
 ~~~~~~~~~~
 
-Preamble symbols m = 1 to 12P-1 are counted. Symbol m goes into bin ``v + 32`` of its lane's histogram, where ``v = y[m] >>> 3`` (-32 to 31), and into the 16-bit count of pattern ``2*b[m-1] + b[m]``, which sits in bits ``16p+15:16p`` of the bin's word. Counts saturate at 65535, which P <= 1023 never reaches. A symbol that hits the bin of one of the two symbols before it in the same lane is forwarded, so every count is exact.
+Preamble symbols m = 1 to 12P-1 are counted. Symbol m goes into bin ``v + 32`` of its lane's histogram, where ``v = y[m] >>> 3`` (-32 to 31), and into the 16-bit count of pattern ``2*b[m-1] + b[m]``, which sits in bits ``16p+15:16p`` of the bin's word. Counts saturate at 65535, which P <= 1023 never reaches. A symbol that hits the bin of one of the three symbols before it in the same lane, whose counts are still in flight, is forwarded, so every count is exact.
 
 Estimate
 ~~~~~~~~
@@ -128,16 +128,16 @@ From the last preamble cycle at the west pins to the first LLR word of that burs
 
    * - Step
      - Cycles
-   * - West input register, equalizer (align, multiply, sum, round, register)
+   * - West input register, two alignment registers, multiply, sum, saturate
      - 6
    * - Histogram update of the last preamble symbol
-     - 4
+     - 5
    * - Sweep of 64 bins: read, read register, three tree levels, moments
      - 72
    * - Means, sums of squares, variances and scales (radix-4 division)
-     - 30
-   * - Buffer read register, subtract, two multiply stages, saturate, east output register
-     - 6
+     - 27
+   * - Parameter load, buffer read and register, subtract, two multiply stages, saturate, east output register
+     - 8
    * - Total
      - 118
 

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Link, Waveform, burst_bits  # noqa: E402
 from gusset_model import (  # noqa: E402
+    FFE_TAPS,
     ADDR_STATUS, GUARD_CYCLES, LANES, LOOP_DELAY, Config, Cycle, GussetModel, cycle_value, llr, pack_seed, word_value,
 )
 
@@ -24,7 +25,7 @@ TRAILER = 8
 class Scenario:
     """One case: bursts on the wire, MAC descriptors, decoder strobes and seed writes."""
 
-    def __init__(self, name, description, config, seed, idle_noise=1.0, taps=5):
+    def __init__(self, name, description, config, seed, idle_noise=1.0, taps=FFE_TAPS):
         self.name = name
         self.description = description
         self.config = config
@@ -585,7 +586,7 @@ def info_lines(scenario, result, stimulus):
     return lines
 
 
-def generate(name, out, taps=5):
+def generate(name, out, taps=FFE_TAPS):
     scenario = CASES[name](taps)
     stimulus = scenario.stimulus()
     model = GussetModel(Config(**vars(scenario.config)), scenario.taps, scenario.seeds)
@@ -614,7 +615,7 @@ def generate(name, out, taps=5):
 def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=DEFAULT_OUT)
-    parser.add_argument("--taps", type=int, default=5, help="FFE_TAPS of the design under test")
+    parser.add_argument("--taps", type=int, default=FFE_TAPS, help="FFE_TAPS of the design under test")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args(arguments)
     for name in options.cases:

@@ -509,10 +509,14 @@ class Result:
         return checks
 
 
+# Tap count of the design, FFE_TAPS of the RTL top, chosen at the first synthesis
+FFE_TAPS = 3
+
+
 class GussetModel:
     """Starts from the idle state after reset, setup and seed writes: ready, no grants held."""
 
-    def __init__(self, config, taps=5, seeds=None):
+    def __init__(self, config, taps=FFE_TAPS, seeds=None):
         if taps % 2 == 0 or not 3 <= taps <= 7:
             raise ValueError("FFE_TAPS must be odd, 3 to 7")
         config.check()

@@ -8,7 +8,7 @@
 module burst_seq
   import gusset_pkg::*;
 #(
-  parameter int FFE_TAPS = 5
+  parameter int FFE_TAPS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -4,7 +4,7 @@
 // that ONU's write-back and the ring's value is the one that stays.
 
 module coef_store #(
-  parameter int FFE_TAPS = 5
+  parameter int FFE_TAPS = 3
 ) (
   input  logic                    clk,
   input  logic                    rst,

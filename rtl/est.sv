@@ -1,11 +1,8 @@
 // Estimator: sweeps the twelve histograms, which clears them, and derives the burst's LLR
-// offsets and scales from the swept moments. A sweep reads bins 0 to 63 in order, one a
-// cycle, and the histogram unit writes each bin back as zero. After the last bin has been
-// accumulated we divide for the four means, form the pooled sum of squares about them,
-// divide it for the two variances and divide again for the two scales. We latch the gain
-// and the keep flag when the sweep starts, because the next burst may change both before
-// the parameters are ready, and move the keep flag on once the moments are complete,
-// because the next burst's sweep may start before the parameters leave.
+// offsets and scales. A sweep reads bins 0 to 63 in order, one a cycle, while the histogram
+// unit writes each bin back as zero. Once the last bin is accumulated a phase counter runs
+// the divisions for the four means, the pooled sums of squares, the divisions for the two
+// variances and those for the two scales.
 
 module est (
   input  logic         clk,
@@ -103,6 +100,9 @@ module est (
     end
   end
 
+  // The next burst may change the gain and the keep flag before the parameters are ready,
+  // so both are latched at the start of the sweep. The keep flag moves on once the moments
+  // are complete, because the next sweep may start before the parameters leave.
   always_ff @(posedge clk) begin
     if (start & pre_done) begin
       keep_latched <= keep;

@@ -1,10 +1,8 @@
-// Sweep tree and moment accumulators. Each swept bin's twelve lane words are summed per
-// pattern in three registered levels: groups of three neighbouring lanes, then the two
-// groups of each macro row, then both rows. The product stage forms count * v for the
-// first moment. For the second moment we avoid a multiply: bins arrive in order, so with
-// the running count A, its running sum B and their running sum C we get
-// S2 = 1024 * N - 65 * B + 2 * C, which the estimator forms after the sweep. B and C are
-// one and two cycles behind the count. All registers are data on the gated clock.
+// Sweep tree and moment accumulators. The twelve lane words of each swept bin are summed
+// per pattern in three registered levels (groups of three neighbouring lanes, the two groups
+// of a macro row, both rows), and the count and count * v are accumulated. Bins arrive in
+// order, so instead of a second multiply we keep the running sum B of the running count and
+// the running sum C of B, which give S2 = 1024 * N - 65 * B + 2 * C.
 
 module est_moments (
   input  logic              clk,
@@ -70,7 +68,7 @@ module est_moments (
       end
     end
 
-    // Running sums of the running count
+    // Running sums B and C, one and two cycles behind the count
     always_ff @(posedge clk) begin
       if (accumulate[1] & accumulate_first[1]) begin
         count_sum[p] <= {6'd0, count[p]};

@@ -7,7 +7,7 @@
 module ffe
   import gusset_pkg::*;
 #(
-  parameter int FFE_TAPS = 5
+  parameter int FFE_TAPS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -35,17 +35,18 @@ module ffe
   localparam int CENTER = (FFE_TAPS - 1) / 2;
   localparam int WINDOW = 12 + 2 * CENTER;
 
-  logic [71:0]                samples_in;
-  logic [71:0]                samples_next;
-  logic [71:0]                samples_current;
-  logic [6*CENTER-1:0]        samples_previous;
-  logic [6*WINDOW-1:0]        window;
-  logic [WINDOW-1:0]          window_negative;
-  burst_tag_t                 tag_multiply;
-  burst_tag_t                 tag_product;
-  burst_tag_t                 tag_sum;
-  logic [2:0][9*FFE_TAPS-1:0] group_taps;
-  logic [2:0][8:0]            group_dc;
+  logic [71:0]                 samples_in;
+  logic [71:0]                 samples_next;
+  logic [71:0]                 samples_current;
+  logic [6*CENTER-1:0]         samples_previous;
+  logic [6*WINDOW-1:0]         window;
+  logic [WINDOW-1:0]           window_negative;
+  burst_tag_t                  tag_multiply;
+  burst_tag_t                  tag_product;
+  burst_tag_t                  tag_sum;
+  logic [2:0][9*FFE_TAPS-1:0]  group_taps;
+  logic [2:0][11*FFE_TAPS-1:0] group_triples;
+  logic [2:0][8:0]             group_dc;
 
   // West input registers
   always_ff @(posedge clk) begin
@@ -101,6 +102,7 @@ module ffe
       .clk     (clk),
       .samples (lane_samples),
       .taps    (group_taps[i/4]),
+      .triples (group_triples[i/4]),
       .dc      (group_dc[i/4]),
       .y       (y[9*i +: 9])
     );
@@ -123,6 +125,7 @@ module ffe
     .last_pre        (tag_out.last_pre),
     .ref_bits        (tag_out.ref_bits),
     .group_taps      (group_taps),
+    .group_triples   (group_triples),
     .group_dc        (group_dc),
     .final_taps      (final_taps),
     .taps_final      (taps_final)

@@ -1,14 +1,12 @@
-// Sign-sign LMS trainer of the equalizer taps and DC term, with the coefficient broadcast.
-// Each preamble cycle's update is built in three stages from the registered lane outputs
-// (error signs, agreement counts, scaled steps) and added into 17-bit accumulators that
-// hold eight fraction bits. One broadcast register per group of four lanes then feeds
-// the multipliers. From the lane output register to the broadcast register the loop takes
-// five cycles, which with the three cycles from the broadcast register to the lane output
-// gives the loop delay of exactly eight cycles. The DC term is added a stage later than
-// the taps are multiplied, so it passes one more register.
+// Sign-sign LMS trainer of the taps and the DC term, with the coefficient broadcast registers.
+// Each preamble cycle's update takes three stages after the lane outputs (error signs,
+// agreement counts, scaled steps) and then enters 17-bit accumulators with eight fraction
+// bits, which feed one broadcast register per group of four lanes. Five cycles from the
+// lane output register to the broadcast register and three from there back to the lane
+// output make the loop delay of exactly eight cycles.
 
 module ffe_trainer #(
-  parameter int FFE_TAPS = 5
+  parameter int FFE_TAPS = 3
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -29,6 +27,7 @@ module ffe_trainer #(
   input  logic [11:0]                  ref_bits,
 
   output logic [2:0][9*FFE_TAPS-1:0]   group_taps,
+  output logic [2:0][11*FFE_TAPS-1:0]  group_triples,
   output logic [2:0][8:0]              group_dc,
   output logic [9*FFE_TAPS-1:0]        final_taps,
   output logic                         taps_final
@@ -57,6 +56,8 @@ module ffe_trainer #(
   logic signed [16:0]         dc_accumulator;
   logic [2:0][8:0]            broadcast_dc;
   logic [9*FFE_TAPS-1:0]      current_taps;
+  logic [9*FFE_TAPS-1:0]      broadcast_taps;
+  logic [11*FFE_TAPS-1:0]     broadcast_triples;
 
   // Update control and clock enable. The gate opens in the cycle after rx_start so that
   // the seed load finds it open, and closes once the last update has reached the DC
@@ -165,16 +166,23 @@ module ffe_trainer #(
 
   assign final_taps = current_taps;
 
-  // Broadcast registers, one set per group of four lanes
+  // Broadcast registers, one set per group of four lanes. Each tap goes out with its
+  // triple, which the lanes' radix-8 multipliers need. The lanes add the DC term a
+  // stage after they multiply, so it passes one more register to keep the same delay.
+  assign broadcast_taps = seed_load ? seed_taps : current_taps;
+
+  for (genvar k = 0; k < FFE_TAPS; k++) begin : g_triple
+    logic [10:0] tap;
+
+    assign tap = {{2{broadcast_taps[9*k+8]}}, broadcast_taps[9*k +: 9]};
+    assign broadcast_triples[11*k +: 11] = tap + {tap[9:0], 1'b0};
+  end
+
   always_ff @(posedge trainer_clk) begin
     for (int g = 0; g < 3; g++) begin
-      if (seed_load) begin
-        group_taps[g] <= seed_taps;
-        broadcast_dc[g] <= '0;
-      end else begin
-        group_taps[g] <= current_taps;
-        broadcast_dc[g] <= dc_accumulator[16:8];
-      end
+      group_taps[g] <= broadcast_taps;
+      group_triples[g] <= broadcast_triples;
+      broadcast_dc[g] <= seed_load ? 9'd0 : dc_accumulator[16:8];
       group_dc[g] <= broadcast_dc[g];
     end
   end

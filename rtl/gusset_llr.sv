@@ -3,7 +3,7 @@
 module gusset_llr
   import gusset_pkg::*;
 #(
-  parameter int FFE_TAPS = 5
+  parameter int FFE_TAPS = 3
 ) (
   input  logic        clk_core,
   input  logic [71:0] rx_sample,

@@ -1,9 +1,8 @@
 // Histogram logic of one lane: a read-modify-write pipeline around the lane's macro. A symbol
-// reads its bin, adds one to the count of its bit pattern and writes the whole word back
-// three cycles after the read. Up to three earlier symbols can still be on their way to the
-// macro, so their increments on the same bin are added to the word that was read, which
-// keeps every count exact at one symbol per cycle. A sweep reads a bin through the same
-// read port and writes it to zero through the write stage.
+// reads its bin and writes the word back three cycles later with the count of its pattern
+// raised by one. The increments of up to three earlier symbols of the same bin, whose writes
+// the read could not see, are added as well, so every count is exact at one symbol a cycle.
+// A sweep reads a bin through the same port and writes it back as zero.
 
 module hist_lane (
   input  logic        clk,

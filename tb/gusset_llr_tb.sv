@@ -553,7 +553,7 @@ module gusset_llr_tb;
   longint       core_run_edge = -1;
   bit           core_inject_first = 1'b0;
 
-  // Case files
+  // Case contents
   logic [107:0] stim [$];
   logic [83:0]  expected [$];
   logic [23:0]  setup_lines [$];
@@ -652,6 +652,8 @@ module gusset_llr_tb;
     if (!want[82] && last_word_edge != sample_edge - 1)
       fail($sformatf("LLR word %0d continues a codeword but the word before it left at edge %0d, not %0d",
                      word_index, last_word_edge, sample_edge - 1));
+    // A codeword can use strobes up to two edges before its first word, and one strobe may
+    // still sit in the input register beyond the 15 grants held, hence the slack of 16.
     if (want[82]) begin
       codewords_started++;
       check(codewords_started <= strobes_to_previous,
@@ -661,6 +663,8 @@ module gusset_llr_tb;
             $sformatf("codeword %0d started at edge %0d although at most 15 grants are held",
                       codewords_started, sample_edge));
     end
+    // Latency runs from the edge that sampled the last preamble cycle to the edge at which
+    // the decoder samples the burst's first word.
     if (want[83]) begin
       current_burst++;
       if (current_burst < burst_last_preamble.size()) begin
@@ -892,6 +896,8 @@ module gusset_llr_tb;
     core_launch_mode = core_mode;
   endfunction
 
+  // Outputs are sampled and inputs changed at the falling edge, so both belong to the rising
+  // edge that follows.
   always @(negedge clk_core) begin : core_side
     longint edge_number;
     edge_number = core_edge + 1;
@@ -1369,6 +1375,7 @@ module gusset_llr_tb;
     ring_write(ADDR_SEED_CMD, 16'h0001);
     ring_write(ADDR_SEED_CMD, 16'h0002);
     ring_write(ADDR_BIST_CMD, 16'h0001);
+    set_seed_registers(other_onu, ~other_word);
     start = ring_edge;
     read_seed_cmd();
     while (!seed_cmd_value[1]) begin
@@ -1417,6 +1424,13 @@ module gusset_llr_tb;
       fail($sformatf("case %s grants %0d of %0d codewords", case_name, strobes, codewords));
   endtask
 
+  task automatic post_seed_access(logic [7:0] onu, bit write_access);
+    if (write_access)
+      ring_write(ADDR_SEED_CMD, 16'h0001);
+    else
+      post_seed_read(onu);
+  endtask
+
   task automatic check_seeds_invalid(string when);
     logic [63:0] word;
     foreach (probe_onus[i]) begin
@@ -1441,7 +1455,7 @@ module gusset_llr_tb;
       load_case("reset_a");
 
       // Valid seeds at both ends of the store, to be invalidated by the reset
-      probe_onus = '{8'h00, 8'h5C, 8'hFF};
+      probe_onus = '{8'h00, 8'h5C, 8'hFF, 8'h90, 8'h91};
       foreach (probe_onus[i]) begin
         seed_write(probe_onus[i], seed_word(9'h002, 9'h1FC, 9'h041, 9'h1F0, 9'h001));
         seed_read(probe_onus[i], word);
@@ -1476,13 +1490,23 @@ module gusset_llr_tb;
       ring_read(ADDR_PREAMBLE, value);
       ring_write(ADDR_LLR_GAIN, shadow[ADDR_LLR_GAIN]);
       ring_read(ADDR_LLR_GAIN, value);
+      post_seed_read(round == 0 ? 8'hFF : 8'h00);
       wait_core_cycles(40);
 
       core_inject_first = 1'b1;
       core_reset_request = 1'b1;
       while (!(core_mode == RUNNING)) @(negedge clk_core);
+
+      // The reset lasted longer than the status snapshot lags, so this read is from the clear.
+      read_status();
+      check(!status_value[STATUS_READY] && status_edge < core_run_edge + CLEAR_CYCLES,
+            $sformatf("STATUS 0x%04h at edge %0d, during the clear after the reset at edge %0d",
+                      status_value, status_edge, core_run_edge));
       wait_core_ready(1000);
       check_counters_cleared(1, "after the core reset");
+      wait_seed_done(200, "seed read held by the core reset");
+      fetch_seed_data(word);
+      check(!word[63], $sformatf("seed read posted during the core reset returned the valid word %016h", word));
       probe_onus.push_back(burst_onu[0]);
       check_seeds_invalid("after the core reset");
 
@@ -1493,17 +1517,50 @@ module gusset_llr_tb;
       finish_case(16'hFFFF);
     end
 
-    // Resets around the end of a preamble, where the burst's write-back may be pending
-    for (int offset = 2; offset <= 14; offset += 3) begin
+    // Resets around the end of a preamble, where the burst's write-back may be pending. Each
+    // also posts a seed access to one end of the store during the reset or during the clear.
+    for (int step = 0; step < 5; step++) begin
+      logic [7:0] onu;
+      logic [63:0] written;
+      bit write_access;
+      bit during_clear;
+      onu = step[0] ? 8'hFF : 8'h00;
+      write_access = step[1];
+      during_clear = step[0] ^ step[2];
+      written = seed_word(9'(step), 9'h1F7, 9'h03E, 9'h00D, 9'h1FB);
+      seed_write(onu, seed_word(9'h004, 9'h1F9, 9'h045, 9'h1EE, 9'h003));
       load_case("reset_b");
       prepare_case();
-      cut = find_start_line(0) + config_preamble + offset;
+      if (write_access)
+        set_seed_registers(onu, written);
+      cut = find_start_line(0) + config_preamble + 2 + 3 * step;
       start_traffic();
       while (play_index < cut) @(negedge clk_core);
-      core_reset(10, 1'b0);
+      stop_traffic();
+      core_reset_request = 1'b0;
+      while (core_mode != IN_RESET) @(negedge clk_core);
+      llr_expect_on = 1'b0;
+      if (!during_clear)
+        post_seed_access(onu, write_access);
+      wait_core_cycles(10);
+      core_reset_request = 1'b1;
+      while (core_mode != RUNNING) @(negedge clk_core);
+      if (during_clear)
+        post_seed_access(onu, write_access);
       wait_core_ready(1000);
+      wait_seed_done(200, "seed access held by the post-reset clear");
       probe_onus = '{burst_onu[0]};
-      check_seeds_invalid($sformatf("after a core reset %0d lines after the preamble", offset));
+      if (write_access) begin
+        seed_read(onu, word);
+        check(word == written, $sformatf("seed of ONU 0x%02h reads %016h, written %016h %s the core reset",
+                                         onu, word, written, during_clear ? "after" : "during"));
+      end else begin
+        fetch_seed_data(word);
+        check(!word[63], $sformatf("seed read of ONU 0x%02h posted %s the core reset returned %016h", onu,
+                                   during_clear ? "after" : "during", word));
+        probe_onus.push_back(onu);
+      end
+      check_seeds_invalid($sformatf("after a core reset %0d lines after the preamble", 2 + 3 * step));
     end
   endtask
 
@@ -1564,7 +1621,7 @@ module gusset_llr_tb;
         @(negedge clk_core);
         inject_descriptor = 1'b1;
       end
-      perform_post_seed_read(8'h5A);
+      perform_post_seed_read(8'hFF);
       perform_read_status();
       while (status_value[STATUS_BUSY]) begin
         perform_read_seed_cmd();
@@ -1572,7 +1629,7 @@ module gusset_llr_tb;
         perform_read_status();
       end
     end else if (inject && index == 0) begin
-      perform_seed_registers(8'h5B, written);
+      perform_seed_registers(8'h00, written);
       perform_write(ADDR_SEED_CMD, 16'h0001);
     end
     perform_wait_status(STATUS_DONE, 1'b1, 600, {what, " done"});
@@ -1588,15 +1645,15 @@ module gusset_llr_tb;
     if (probes) begin
       perform_wait_seed_done(200, "seed read held by BIST");
       perform_fetch_seed_data(word);
-      check(!word[63], $sformatf("seed of ONU 0x5A reads %016h after BIST, expected the valid bit clear", word));
+      check(!word[63], $sformatf("seed of ONU 0xFF reads %016h after BIST, expected the valid bit clear", word));
       perform_read(ADDR_RX_IGNORED, ignored_after);
       check(ignored_after == ignored_before + 16'd1,
             $sformatf("RX_IGNORED rose by %0d over BIST with one rx_start", ignored_after - ignored_before));
     end
     if (inject && index == 0) begin
       perform_wait_seed_done(200, "seed write held by BIST");
-      perform_seed_read(8'h5B, word);
-      check(word == written, $sformatf("seed of ONU 0x5B reads %016h after BIST, written %016h", word, written));
+      perform_seed_read(8'h00, word);
+      check(word == written, $sformatf("seed of ONU 0x00 reads %016h after BIST, written %016h", word, written));
     end
   endtask
 
@@ -1627,9 +1684,9 @@ module gusset_llr_tb;
     check(status_value[STATUS_REFUSED] && !status_value[STATUS_DONE],
           $sformatf("STATUS 0x%04h after the refused start", status_value));
 
-    seed_write(8'h5A, seed_word(9'h001, 9'h002, 9'h040, 9'h1FE, 9'h1FF));
-    seed_read(8'h5A, word);
-    check(word[63], "seed of ONU 0x5A not valid after its write");
+    seed_write(8'hFF, seed_word(9'h001, 9'h002, 9'h040, 9'h1FE, 9'h1FF));
+    seed_read(8'hFF, word);
+    check(word[63], "seed of ONU 0xFF not valid after its write");
     bist_run(1'b0, 5'd0, 1'b1);
     for (int index = 0; index <= 16; index++)
       bist_run(1'b1, 5'(index), 1'b0);
@@ -1758,12 +1815,13 @@ module gusset_llr_tb;
     check(status_value[STATUS_PENDING] && !status_value[STATUS_READY],
           $sformatf("STATUS 0x%04h after a configuration write with the core in reset", status_value));
     written = seed_word(9'h1F8, 9'h00B, 9'h047, 9'h1F5, 9'h003);
-    set_seed_registers(8'h33, written);
+    set_seed_registers(8'hFF, written);
     ring_write(ADDR_SEED_CMD, 16'h0001);
     read_seed_cmd();
     check(seed_cmd_value[0] && !seed_cmd_value[1], "seed write carried out with the core in reset");
     ring_write(ADDR_SEED_CMD, 16'h0002);
     ring_write(ADDR_BIST_CMD, 16'h0001);
+    set_seed_registers(8'h00, written ^ 64'h3FF);
     wait_core_cycles(100);
     read_seed_cmd();
     check(seed_cmd_value[0] && !seed_cmd_value[1], "seed write carried out with the core in reset");
@@ -1776,9 +1834,12 @@ module gusset_llr_tb;
     check(status_value[5:2] == 4'b0000,
           $sformatf("STATUS 0x%04h after a BIST start written while a seed access was busy", status_value));
     fetch_seed_data(word);
-    check(word == written, $sformatf("SEED_DATA holds %016h after the held write, written %016h", word, written));
-    seed_read(8'h33, word);
-    check(word == written, $sformatf("seed of ONU 0x33 reads %016h after the clear, written %016h", word, written));
+    check(word == (written ^ 64'h3FF), $sformatf("SEED_DATA holds %016h after the held write, the ring wrote %016h since",
+                                                 word, written ^ 64'h3FF));
+    seed_read(8'hFF, word);
+    check(word == written, $sformatf("seed of ONU 0xFF reads %016h after the clear, written %016h", word, written));
+    seed_read(8'h00, word);
+    check(!word[63], $sformatf("seed of ONU 0x00 reads %016h, from registers changed while busy", word));
 
     check_counters_cleared(0, "after bring-up");
     prepare_case();

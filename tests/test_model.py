@@ -13,11 +13,14 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 from gusset_model import (  # noqa: E402
+    FFE_TAPS,
     AmbiguousCase, Config, Cycle, GussetModel, equalize_burst, estimate, llr, parse_cycle, prbs_bits,
     sat6, sat9, sat17, trunc_div, word_value,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
+
+DEFAULT_TAPS = [64 if k == (FFE_TAPS - 1) // 2 else 0 for k in range(FFE_TAPS)]
 
 
 def quiet(count, value=0):
@@ -86,20 +89,21 @@ def test_training_loop_delay_is_eight():
     # is -12 on every tap and on the DC term with MU = MU_DC = 0.
     config = small_config(train=0x0300)
     samples = [16] * (12 * 60)
-    training = equalize_burst(samples, 10, 17, config, [0, 0, 64, 0, 0])
+    training = equalize_burst(samples, 10, 17, config, DEFAULT_TAPS)
     for j in range(8):
         assert training.equalized[12 * j:12 * j + 12] == [128] * 12
-    # Taps [-1, -1, 63, -1, -1] and DC -1: 16 * 59 = 944, (944 + 4) >>> 3 = 118, 118 - 1 = 117
-    assert training.equalized[12 * 8:12 * 9] == [117] * 12
+    # Centre tap 63, the others -1 and DC -1: with 5 taps 16 * 59 = 944 and (944 + 4) >>> 3 - 1 = 117
+    tap_sum = 16 * (63 - (FFE_TAPS - 1))
+    assert training.equalized[12 * 8:12 * 9] == [((tap_sum + 4) >> 3) - 1] * 12
 
 
 def test_training_final_taps_after_short_payload():
     config = small_config(train=0x0300)
     samples = [16] * (12 * 60)
-    long_run = equalize_burst(samples, 10, 40, config, [0, 0, 64, 0, 0])
-    short_run = equalize_burst(samples, 10, 17, config, [0, 0, 64, 0, 0])
+    long_run = equalize_burst(samples, 10, 40, config, DEFAULT_TAPS)
+    short_run = equalize_burst(samples, 10, 17, config, DEFAULT_TAPS)
     assert short_run.final_taps == long_run.final_taps
-    assert long_run.final_taps != [0, 0, 64, 0, 0]
+    assert long_run.final_taps != DEFAULT_TAPS
 
 
 def hand_counts():
@@ -297,7 +301,7 @@ def test_seed_write_back_and_defaults():
     model = GussetModel(small_config(desc_window=100), seeds={0x01: invalid})
     result = model.run(stimulus)
     first, second = result.bursts
-    assert first.seed_taps == [0, 0, 64, 0, 0]
+    assert first.seed_taps == DEFAULT_TAPS
     assert second.seed_taps == first.training.final_taps
     word = result.seeds.words[0x01]
     assert word >> 63 == 1
@@ -306,7 +310,7 @@ def test_seed_write_back_and_defaults():
     model = GussetModel(small_config(desc_window=100, train=0x0142), seeds={0x01: invalid})
     result = model.run(stimulus)
     assert result.seeds.words[0x01] == invalid
-    assert result.bursts[1].seed_taps == [0, 0, 64, 0, 0]
+    assert result.bursts[1].seed_taps == DEFAULT_TAPS
 
 
 # Committed cases
@@ -356,7 +360,7 @@ def test_committed_stimulus_replays(case):
         config.write(value >> 16, value & 0xFFFF)
     seeds = {value >> 64: value & ((1 << 64) - 1) for value in read_hex(case, "seeds.hex")}
     stimulus = [parse_cycle(value) for value in read_hex(case, "stim.hex")]
-    result = GussetModel(config, 5, seeds).run(stimulus)
+    result = GussetModel(config, FFE_TAPS, seeds).run(stimulus)
     assert [word_value(word) for word in result.words] == read_hex(case, "expect.hex")
     checks = dict((value >> 16, value & 0xFFFF) for value in read_hex(case, "check.hex"))
     assert all(dict(result.register_checks())[address] == value for address, value in checks.items())
