@@ -43,3 +43,8 @@ reason = "scan flops are swapped in and chains stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/first_word_previous_bit.patch"
+fails = "bench"
