@@ -109,7 +109,8 @@ module burst_seq
   logic        stage_needed;
   logic        desc_accept;
   logic        desc_stale;
-  logic        held_next;
+  logic        held_kept;
+  logic        ready_next;
   logic        desc_ready_q;
 
   // Burst timeline
@@ -239,8 +240,12 @@ module burst_seq
   // Descriptor register and window
   assign desc_accept = desc_valid & desc_ready;
   assign desc_stale = held & ~start & (held_age >= cfg_desc_window);
-  assign held_next = desc_accept | (held & ~start & ~desc_stale);
+  assign held_kept = held & ~start & ~desc_stale;
+  assign ready_next = (phase_next == READY) & ~held_kept;
 
+  // Of the registers here, desc_valid reaches only held and desc_ready_q, to keep the
+  // south input path short. The age restarts and a seed read is owed in every cycle
+  // without a descriptor, so neither needs a load select at acceptance.
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 1'b0;
@@ -249,24 +254,21 @@ module burst_seq
       stage_req <= 1'b0;
       desc_ready_q <= 1'b0;
     end else begin
-      held <= held_next;
-      if (desc_accept) begin
-        held_age <= '0;
-      end else if (held) begin
+      held <= desc_accept | held_kept;
+      if (held) begin
         held_age <= held_age + 16'd1;
+      end else begin
+        held_age <= '0;
       end
-      if (desc_accept) begin
-        stage_needed <= 1'b1;
-      end else if (stage_req | ~held_next) begin
-        stage_needed <= 1'b0;
-      end
+      stage_needed <= ~held | (stage_needed & ~stage_req);
       stage_req <= stage_needed & held & ~wb_owed & ~stage_req;
-      desc_ready_q <= (phase_next == READY) & ~held_next;
+      desc_ready_q <= ready_next & ~desc_accept;
     end
   end
 
+  // The fields follow the pins until a descriptor is held, then stay
   always_ff @(posedge clk) begin
-    if (desc_accept) begin
+    if (!held) begin
       held_onu <= desc_data[7:0];
       held_length <= desc_data[31:8];
     end
@@ -418,6 +420,7 @@ module burst_seq
     end
   end
 
+  // A BIST start loses to a descriptor handshake at the same edge
   assign idle = core_ready & ~held & ~desc_valid & ~start_q & ~more_pre & ~pay_due &
                 ~wb_owed & ~wb_req & (sweeps_owed == 2'd0) & (q_count == 3'd0);
 

@@ -29,10 +29,14 @@ module mbist_ctrl (
 );
 
   logic        gated_clk;
-  logic        loading;
+  logic        start_new;
   logic        accept;
-  logic        refuse;
+  logic        busy_seen;
+  logic        loading;
   logic        finish;
+  logic        result_done;
+  logic        result_pass;
+  logic [4:0]  result_index;
   logic        fail_seen;
   logic        fail_now;
   logic [4:0]  fail_first;
@@ -49,8 +53,13 @@ module mbist_ctrl (
   logic [7:0]  next_addr;
 
   // Start handshake
-  assign accept = start & ~start_done & idle & ~bist_busy;
-  assign refuse = start & ~start_done & ~(idle & ~bist_busy);
+  assign start_new = start & ~start_done;
+  assign accept = start_new & idle & ~bist_busy;
+
+  // idle carries desc_valid from the south pin, so accept drives bist_busy alone. The
+  // other run registers load in the following cycle, while loading is high.
+  assign loading = bist_busy & ~busy_seen;
+  assign start_refused = start_done & ~loading;
 
   // Lowest failing collar of this cycle
   always_comb begin
@@ -71,38 +80,38 @@ module mbist_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       start_done <= 1'b0;
-      start_refused <= 1'b0;
       bist_busy <= 1'b0;
-      loading <= 1'b0;
+      busy_seen <= 1'b0;
       bist_sel <= 1'b0;
       bist_inject <= 17'd0;
-      bist_done <= 1'b0;
-      bist_pass <= 1'b0;
-      bist_fail_index <= 5'd0;
+      result_done <= 1'b0;
+      result_pass <= 1'b0;
+      result_index <= 5'd0;
       fail_seen <= 1'b0;
       run_done <= 1'b0;
     end else begin
-      start_done <= accept | refuse;
-      start_refused <= refuse;
-      loading <= accept;
+      start_done <= start_new;
+      busy_seen <= bist_busy;
       run_done <= finish;
 
       if (accept) begin
         bist_busy <= 1'b1;
-        bist_inject <= start_inject ? (17'd1 << start_inject_index) : 17'd0;
-        bist_done <= 1'b0;
-        bist_pass <= 1'b0;
-        bist_fail_index <= 5'd0;
-        fail_seen <= 1'b0;
       end else if (finish) begin
         bist_busy <= 1'b0;
-        bist_done <= 1'b1;
-        bist_pass <= ~(fail_seen | fail_now);
       end
 
-      if (bist_busy && fail_now && !fail_seen) begin
+      if (finish) begin
+        result_done <= 1'b1;
+        result_pass <= ~(fail_seen | fail_now);
+      end
+
+      if (loading) begin
+        bist_inject <= start_inject ? (17'd1 << start_inject_index) : 17'd0;
+        result_index <= 5'd0;
+        fail_seen <= 1'b0;
+      end else if (bist_busy && fail_now && !fail_seen) begin
         fail_seen <= 1'b1;
-        bist_fail_index <= fail_first;
+        result_index <= fail_first;
       end
 
       if (loading) begin
@@ -112,6 +121,12 @@ module mbist_ctrl (
       end
     end
   end
+
+  // Status outputs. The last result is masked from the accepting edge on, exactly as if
+  // it had been cleared there.
+  assign bist_done = result_done & ~bist_busy;
+  assign bist_pass = result_pass & ~bist_busy;
+  assign bist_fail_index = loading ? 5'd0 : result_index;
 
   // Sequencer clock, on from the cycle after an accepted start to the end of the run
   clock_gate u_clock_gate (

@@ -21,6 +21,20 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# Port budgets that the locked limits leave to the implementation: scan ports get 40% of their
+# chain's clock in every mode, and in shift mode every port gets 40% of the 5 ns shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # SRAM macros: our own behavioural models, since the shipped regfile models have other ports
 [[macro]]
 name = "fakeram_256x64"
