@@ -1,0 +1,163 @@
+# Gusset-LLR build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+# ---------------------------------------------------------------------------
+# Physical flow (OpenROAD-flow-scripts through placement)
+# ---------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 4
+SIGNOFF_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# RTL may name other sources for a flow experiment (make place RTL=... FLOW_BUILD=build/flow_dev/...)
+RTL ?=
+RTL_FILES = $(if $(RTL),$(RTL),$(shell python3 flow/rtl_files.py files 2>/dev/null))
+
+build_dir = $(abspath $(FLOW_BUILD))
+ORFS_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(if $(RTL),VERILOG_FILES='$(abspath $(RTL))' VERILOG_INCLUDE_DIRS=)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(build_dir) GUSSET_BUILD=$(build_dir) $(ORFS_SETTINGS)
+RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/base
+STAMPS = $(FLOW_BUILD)/stamps
+PLACED = $(RESULTS)/3_place.odb
+
+# A stage reruns when the content of its inputs or settings changes. Each .sum file is
+# rewritten only when its hash changes, so make compares stamps that move with content.
+define content_sum
+	@mkdir -p $(STAMPS)
+	@{ echo "$(ORFS_SETTINGS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+MACRO_INPUTS = flow/macro_views.py
+YOSYS_INPUTS = $(RTL_FILES) flow/synth.mk flow/rtl_files.py $(if $(RTL),,$(wildcard design.json))
+SDC_INPUTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/synth.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/place_supplies.tcl
+
+$(STAMPS)/macros.sum: $(MACRO_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/yosys.sum: $(YOSYS_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/sdc.sum: $(SDC_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
+	$(content_sum)
+
+$(STAMPS)/macros.done: $(STAMPS)/macros.sum
+	python3 flow/macro_views.py --platform $(FLOW_HOME)/platforms/asap7 --out $(FLOW_BUILD)/macros
+	touch $@
+
+$(STAMPS)/yosys.done: $(STAMPS)/yosys.sum $(STAMPS)/macros.done
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json is missing or names no files"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The netlist does not depend on the SDC (the ABC period is set in the flow configuration), so a
+# change of constraints reruns only the step that reads them into the synthesized database
+$(STAMPS)/synth.done: $(STAMPS)/yosys.done $(STAMPS)/sdc.sum
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	  do-3_place do-3_place.sdc
+	touch $@
+
+.PHONY: synth floorplan place ci-place early ir-floorplan timing-place check-floorplan FORCE
+FORCE:
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+# Flow-side checks of the placed database: floorplan and scan targets, constraints against
+# every mode, macros and supplies
+check-floorplan: $(STAMPS)/place.done
+	python3 scripts/check_floorplan.py --odb $(PLACED) --start-odb $(RESULTS)/2_floorplan.odb \
+	  --config flow/config.mk --report $(FLOW_BUILD)/reports/check_floorplan.txt
+
+ci-place: $(STAMPS)/place.done
+	python3 scripts/check_floorplan.py --odb $(PLACED) --start-odb $(RESULTS)/2_floorplan.odb \
+	  --config flow/config.mk --report $(FLOW_BUILD)/reports/check_floorplan.txt
+	python3 scripts/check_constraints.py --odb $(PLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES)
+	@echo "The constraint check must fail on tests/cases/constraints_broken:"
+	python3 scripts/check_constraints.py --odb $(PLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) \
+	  --sdc-dir tests/cases/constraints_broken --modes func --out $(FLOW_BUILD)/reports/constraints_broken \
+	  > $(FLOW_BUILD)/reports/constraints_broken.txt; test $$? -eq 1
+	grep -q "unconstrained endpoints" $(FLOW_BUILD)/reports/constraints_broken.txt
+	grep -q "not found" $(FLOW_BUILD)/reports/constraints_broken.txt
+
+early: $(STAMPS)/place.done
+	signoff run signoff/gusset_llr.toml -j $(SIGNOFF_CORES) --early $(PLACED) --out $(FLOW_BUILD)/signoff_early
+
+# Placed timing of each mode at SS, with the worst endpoints and their logic depth
+TIMING_ENV = GUSSET_ROOT=$(CURDIR) GUSSET_ODB=$(PLACED) FLOW_HOME=$(FLOW_HOME) \
+  GUSSET_LIBS="$$($(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"
+
+timing-place: $(STAMPS)/place.done
+	mkdir -p $(FLOW_BUILD)/reports
+	for mode in func mbist shift; do \
+	  $(TIMING_ENV) GUSSET_MODE=$$mode GUSSET_OUT=$(FLOW_BUILD)/reports/paths_$$mode.tsv \
+	    openroad -threads $(NUM_CORES) -exit -no_init -log $(FLOW_BUILD)/reports/timing_$$mode.log \
+	    flow/report_timing.tcl > /dev/null || exit 1; \
+	  grep -E "^worst slack|^tns" $(FLOW_BUILD)/reports/timing_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+
+# Static IR drop of the placed floorplan, fed at the bump pads: SRAMs at 4 mW and logic at
+# OpenSTA's default activity, solved apart and added
+ir-floorplan: $(STAMPS)/place.done
+	python3 scripts/power_sources.py --odb $(PLACED) --format vsrc --out $(FLOW_BUILD)/ir
+	for load in sram logic; do \
+	  $(TIMING_ENV) GUSSET_IR_DIR=$(FLOW_BUILD)/ir GUSSET_IR_LOAD=$$load \
+	    openroad -threads $(NUM_CORES) -exit -no_init -log $(FLOW_BUILD)/ir/ir_$$load.log \
+	    flow/ir_floorplan.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/ir_combine.py $(FLOW_BUILD)/ir
+
+# ---------------------------------------------------------------------------
+# Other targets
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/gusset_llr.toml
+SIGNOFF_OUT = build/signoff
+CI_CORES ?= 6
+
+.PHONY: ci test-model cases function-checks
+
+# Reference model self-checks, including the committed cases against their generator
+test-model:
+	python3 -m pytest -q tests
+
+# Regenerate the bench's cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Lock, RTL bench, coverage and mutants
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(SIGNOFF_OUT)/function
+
+# The CI run: model checks, function checks beside the flow through global placement, then
+# the flow-side checks and signoff --early on the placed database
+ci: test-model
+	$(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory ci-place NUM_CORES=8; flow=$$?; \
+	  wait $$function; checks=$$?; cat $(SIGNOFF_OUT)-function.log; \
+	  test $$flow -eq 0 -a $$checks -eq 0
+	$(MAKE) --no-print-directory early

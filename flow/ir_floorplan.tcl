@@ -1,0 +1,44 @@
+# Static IR drop of the placed floorplan at SS, fed at the bump pads (scripts/power_sources.py).
+# GUSSET_IR_LOAD picks the load: sram (each SRAM at 4 mW) or logic (OpenSTA's power of the cells).
+
+read_db $::env(GUSSET_ODB)
+
+# A grid with other top strap pitches, for comparison, replaces the flow's own; its feed
+# points follow its M9 straps
+if {[info exists ::env(GUSSET_IR_REBUILD)] && $::env(GUSSET_IR_REBUILD)} {
+    pdngen -ripup
+    pdngen -reset
+    source $::env(GUSSET_ROOT)/flow/pdn.tcl
+    pdngen
+    write_db $::env(GUSSET_IR_DIR)/grid.odb
+    set bumps [expr {[info exists ::env(GUSSET_IR_CONFIG)] ? $::env(GUSSET_IR_CONFIG) : "$::env(GUSSET_ROOT)/flow/config.mk"}]
+    exec python3 $::env(GUSSET_ROOT)/scripts/power_sources.py --odb $::env(GUSSET_IR_DIR)/grid.odb \
+        --config $bumps --format vsrc --out $::env(GUSSET_IR_DIR)
+}
+
+foreach lib $::env(GUSSET_LIBS) { read_liberty $lib }
+global_connect
+read_sdc $::env(GUSSET_ROOT)/constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+estimate_parasitics -placement
+
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+# Once any instance has a power of its own, the solver counts only those instances, so the two
+# loads are solved apart and added node by node afterwards (scripts/ir_combine.py)
+if {$::env(GUSSET_IR_LOAD) eq "sram"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[[$inst getMaster] isBlock] ? 0.004 : 0.0}]
+    }
+}
+
+report_power
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $::env(GUSSET_IR_DIR)/$net.vsrc \
+        -voltage_file $::env(GUSSET_IR_DIR)/$net.$::env(GUSSET_IR_LOAD).csv \
+        -error_file $::env(GUSSET_IR_DIR)/$net.$::env(GUSSET_IR_LOAD).errors.txt
+}

@@ -1,0 +1,2 @@
+# Supplies of the cells added since the grid was built (port, scan and repair buffers)
+global_connect
