@@ -138,7 +138,7 @@ SIGNOFF_CONFIG = signoff/gusset_llr.toml
 SIGNOFF_OUT = build/signoff
 CI_CORES ?= 6
 
-.PHONY: ci test-model cases function-checks
+.PHONY: ci test-model cases function-checks layout-picture
 
 # Reference model self-checks, including the committed cases against their generator
 test-model:
@@ -161,3 +161,7 @@ ci: test-model
 	  wait $$function; checks=$$?; cat $(SIGNOFF_OUT)-function.log; \
 	  test $$flow -eq 0 -a $$checks -eq 0
 	$(MAKE) --no-print-directory early
+
+# Layout picture of the placed design for the README (runs/layout_place.png is made by this)
+layout-picture: $(STAMPS)/place.done
+	GUSSET_ODB=$(PLACED) GUSSET_PNG=runs/layout_place.png openroad -python -exit scripts/layout_picture.py

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later on the plan alone. Each row gives the failing case, its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 15 to 19 come from the second review.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, and row 20 from the first placement runs.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The pattern bit of the last preamble symbol travels in bit 122 of the burst's first buffer word, and the mapper uses it for lane 0 of that word.
      - ``test=workload``, ``test=dc_offset``
+   * - 20
+     - With H0 to H5 in the north row, as first planned, each lane's histogram pulls its half of the equalizer to the far side of its own pins, and lane 0's logic lands 60 um north of its pins.
+     - medium
+     - The rows follow the lanes: H0 to H5 in the south row and H11 to H6 in the north row, so the lanes nearest an edge feed the macros nearest the equalizer.
+     - Placement runs place-2 and place-3 (runs/hist_rows.rst)

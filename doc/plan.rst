@@ -215,9 +215,34 @@ ASAP7 scan flops have no asynchronous reset, so every register has a synchronous
 Floorplan
 ---------
 
-The outline is wide, at 1.6:1, because the block sits in the receiver's west-to-east datapath. The samples enter on the west edge beside the deserializer, the decoder interface leaves on the east edge, the descriptor comes from the south and the ring and test pins sit on the north edge. The plan's estimate of about 7,000 um2 of cells after scan and 4,635 um2 of macros at 54% utilization gives a core of about 22,000 um2, or 188 x 117 um. The first synthesis fixes these figures, and the outline is frozen at RTL freeze.
+The outline is wide, at 1.6:1, because the block sits in the receiver's west-to-east datapath. The samples enter on the west edge beside the deserializer, the decoder interface leaves on the east edge, the descriptor comes from the south and the ring and test pins sit on the north edge.
 
-Regions are sized by content rather than in equal thirds: about 55 um west for the equalizer, 100 um middle for the histograms and the estimator, and 33 um east for the buffer and mapper, each between 45% and 60% local density. The two histogram rows halve the span of the sweep tree against one row along the long axis. The equalizer-to-buffer bus of 128 bits crosses the middle region with one register stage at mid-die.
+The first synthesis at three taps gave 10,183 um2 of standard cells after the scan swap (each scan flop is 0.365 um2 against 0.292 for the plain flop), with taps. The plan's estimate was 7,000 um2. With the 4,635 um2 of SRAMs at a starting utilization of 54% the core needs 27,440 um2, which at 1.6:1 is 209.09 x 130.68 um (484 rows), in a die of 211.25 x 132.84 um. The outline is frozen at RTL freeze.
+
+Regions are sized by the cells of their units at the same density rather than in equal thirds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - West
+     - 44.5
+     - Equalizer lanes beside their ``rx_`` pins, coefficient store at the north edge, burst sequencer above the ``desc_`` pins
+   * - Middle
+     - 112.5
+     - Histogram macros in two rows, estimator and sweep tree between them, ring node and BIST controller under the north edge
+   * - East
+     - 52.1
+     - Symbol buffer banks 0 and 1 at the north edge and 2 and 3 at the south edge, mapper and the east output column beside the ``llr_`` pins
+
+The histogram rows follow the lanes: H0 to H5 run west to east along the south edge and H11 to H6 west to east along the north edge, so the lanes nearest an edge feed the macros nearest the equalizer. The first placement with H0 to H5 in the north row put each half of the equalizer on the far side of its own pins. The two rows halve the span of the sweep tree against one row along the long axis. Macros are placed R0, on the M4 track grid, with a 1.5 um halo and a pin channel on their west side. The equalizer-to-buffer bus of 128 bits crosses the middle region with one register stage at mid-die.
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails, M5 and M6 straps at a 2.7 um pitch and M7 straps at 5.4 um, and M8 and M9 form the top mesh at 8 um. Signals stay on M2 to M7. The chip feeds each rail at bumps on a 40 um grid, VDD and VSS offset by 20 um, each bump landing on the M9 straps under a 16 um pad, and the points where those straps pass under the pad are the supply sources. An IR run on the placed floorplan, with each SRAM at 4 mW, showed that the drop sits in the via stacks from the rails to M5, so the M5 and M6 pitch, not the top mesh, was halved.
 
 Test
 ----

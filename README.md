@@ -4,26 +4,32 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Placed layout](runs/layout_place.png)
 
-The design is not signed off. It has been placed, not yet routed, and the table shows what has been measured so far.
+Run place-4 after detailed placement: SRAMs in dark grey, registers coloured by unit (equalizer red, histograms blue, estimator light blue, mapper orange, ring node purple), other cells light grey. `make layout-picture` draws it.
 
 ## Targets
 
+Figures from the bench and function checks come from `signoff run --only lock,design,bench,coverage,mutants` at commit fe6dbc1, repeated with the same results after the descriptor-path change of 8284386 (runs/trial_netlist.rst); placed figures from run place-4 (runs/place_4.rst), which rest on the typical-only SRAM views and are estimates.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | signoff bench, run `test=workload` (runs/trial_netlist.rst) |
-| Preamble-to-first-LLR latency | at most 128 cycles | 118 | signoff bench, run `test=workload` |
+| LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` |
+| Preamble-to-first-LLR latency | at most 128 cycles | 118 | bench `test=workload` |
 | Bench runs on RTL | all pass | 11 of 11 | signoff bench |
-| Line and branch coverage | at least 90% | see runs/trial_netlist.rst | signoff coverage |
+| Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| Standard cells (planned about 50,000) | at most 100,000 (ceiling) | see runs/trial_netlist.rst | signoff size |
-| Setup and hold in every mode, SS and FF with OCV | met | open: placed timing only, see runs/ | flow placement |
-| Static IR drop | at most 2% per rail | open: floorplan estimate only | runs/ |
-| SLVT share of cells | at most 35% | open | |
-| Starting utilization | 54% | see runs/ | CI floorplan check |
+| Standard cells (planned about 50,000) | at most 100,000 | 68,172 logic cells, 73,777 in all | signoff size, 3-tap netlist |
+| Setup in func and mbist at SS with OCV | met | WNS -28.8 ps, TNS -159 ps after placement, ideal clocks | place-4 |
+| Hold at FF | met | open: not yet run (+10.5 ps at SS, ideal clocks) | place-4 |
+| Starting utilization | 54% | 54.1% at the floorplan, 53.8% placed | place-4 |
+| Static IR drop | at most 2% per rail | open: 4.3% worst (VDD, east band) with default activity | runs/ir_floorplan.rst |
+| SLVT share of cells | at most 35% | open: not yet measured by a project script | |
+| Port budgets, exceptions, constraints in every mode | as the specification | pass | `signoff run --early` on place-4 |
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the full-size RTL, the reference model and its cases, the self-checking testbench, and the constraints of the three modes. Open: timing closure after placement, clock tree, routing, GDS and the full sign-off run, and RTL freeze with the outline.
+The design is placed, not routed, and not signed off. Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the full-size RTL at `FFE_TAPS` 3, the reference model and its cases, the self-checking testbench, the constraints of the three modes, and the flow through global placement with its floorplan, power grid, scan swap and chain stitching. Open: the estimator's divider paths (the only failing setup paths after placement), the clock tree, hold at FF, routing, GDS and the full sign-off run, the IR drop in the east band, and RTL freeze with the outline.
+
+The design is flat: one level, `gusset_llr`, so sign-off timing is flat timing.
 
 ## Use
 
