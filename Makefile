@@ -119,16 +119,16 @@ timing-place: $(STAMPS)/place.done
 	  grep -E "^worst slack|^tns" $(FLOW_BUILD)/reports/timing_$$mode.log | sed "s/^/$$mode: /"; \
 	done
 
-# Static IR drop of the placed floorplan, fed at the bump pads: SRAMs at 4 mW and logic at
-# OpenSTA's default activity, solved apart and added
+# Static IR drop of the placed floorplan, fed at the bump pads: logic at OpenSTA's default
+# activity with and without the SRAMs' 4 mW each
 ir-floorplan: $(STAMPS)/place.done
 	python3 scripts/power_sources.py --odb $(PLACED) --format vsrc --out $(FLOW_BUILD)/ir
-	for load in sram logic; do \
+	for load in full logic; do \
 	  $(TIMING_ENV) GUSSET_IR_DIR=$(FLOW_BUILD)/ir GUSSET_IR_LOAD=$$load \
 	    openroad -threads $(NUM_CORES) -exit -no_init -log $(FLOW_BUILD)/ir/ir_$$load.log \
 	    flow/ir_floorplan.tcl > /dev/null || exit 1; \
 	done
-	python3 scripts/ir_combine.py $(FLOW_BUILD)/ir
+	python3 scripts/ir_report.py $(FLOW_BUILD)/ir
 
 # ---------------------------------------------------------------------------
 # Other targets

@@ -1,5 +1,6 @@
 # Static IR drop of the placed floorplan at SS, fed at the bump pads (scripts/power_sources.py).
-# GUSSET_IR_LOAD picks the load: sram (each SRAM at 4 mW) or logic (OpenSTA's power of the cells).
+# The cells draw OpenSTA's power; GUSSET_IR_LOAD "full" adds each SRAM at 4 mW, "logic" leaves
+# the SRAMs at their Liberty power, so the two solutions differ by the SRAMs' share.
 
 read_db $::env(GUSSET_ODB)
 
@@ -28,11 +29,9 @@ estimate_parasitics -placement
 
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-# Once any instance has a power of its own, the solver counts only those instances, so the two
-# loads are solved apart and added node by node afterwards (scripts/ir_combine.py)
-if {$::env(GUSSET_IR_LOAD) eq "sram"} {
+if {$::env(GUSSET_IR_LOAD) eq "full"} {
     foreach inst [[ord::get_db_block] getInsts] {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {[[$inst getMaster] isBlock] ? 0.004 : 0.0}]
+        if {[[$inst getMaster] isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power 0.004 }
     }
 }
 

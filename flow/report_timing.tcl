@@ -31,7 +31,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpo
         set instance [get_full_name [$pin instance]]
         if {$instance ni $cells} { lappend cells $instance }
     }
-    set levels [expr {[llength $cells] - ([$first is_top_level_port] ? 0 : 1)}]
+    set levels [expr {[llength $cells] - ([$first is_top_level_port] ? 0 : 1) - ([[$path_end pin] is_top_level_port] ? 0 : 1)}]
     puts $report [format "%.1f\t%d\t%s\t%s" [sta::time_sta_ui [$path_end slack]] $levels $start [get_full_name [$path_end pin]]]
 }
 close $report

@@ -40,7 +40,7 @@ differed only in that assignment:
      - 0
 
 Both runs are dominated by the ``desc_valid`` path into the BIST controller (27 and 28
-endpoints, 13 levels), an RTL fault that place-1 already showed; the 20 ps between them there
+endpoints, 12 levels), an RTL fault that place-1 already showed; the 20 ps between them there
 come from where the BIST controller landed (x 78 to 100 um against 91 to 110 um). Outside it,
 lane rows remove the equalizer's failing path and cut the estimator's worst by 8 ps, and they
 put each half of the equalizer beside its own pins. We keep the lane rows. The lanes still do

@@ -68,22 +68,22 @@ path runs through a collar)::
      - End
    * - -147.0
      - 26
-     - 9 to 11
+     - 8 to 10
      - port ``desc_valid``
      - ``u_mbist_ctrl`` (``bist_inject``, ``bist_done``, ``bist_pass``, ``fail_seen``, ``bist_fail_index``, ``start_refused``)
    * - -37.0
      - 8
-     - 21 to 26
+     - 20 to 25
      - ``u_ffe.u_trainer.group_taps``
      - ``u_ffe.g_lane[*].u_lane.products``
    * - -22.8
      - 16
-     - 6
+     - 5
      - port ``desc_valid``
      - ``u_burst_seq.held_age``
    * - -0.6
      - 2
-     - 23 to 25
+     - 22 to 24
      - ``u_est.computing``, ``u_est.phase``
      - ``u_est``
 

@@ -52,11 +52,16 @@ place-3's cells by unit, are 44.5 um west, 112.5 um middle and 52.1 um east.
      - +1,751
      - +1,587
 
-Run times on 4 threads, with other jobs on the machine: floorplan 76 s, global placement 413 s,
-repair 137 s, detailed placement 134 s. The post-placement hook reported::
+Of the 71,203 standard cells (taps aside), 70.2% are RVT, 18.3% LVT and 11.5% SLVT, against
+the specification's ceiling of 35% SLVT. Run times on 4 threads, with other jobs on the machine:
+floorplan 76 s, global placement 413 s, repair 137 s, detailed placement 134 s. The
+post-placement hook reported::
 
     [INFO FLW-0925] stitched 16 chains: 543 544 544 543 544 544 543 544 544 543 544 544 543 544 544 459
     [INFO FLW-0930] moved 260 port buffers to their pins
+
+The README's picture, ``layout_place.png`` beside this record, is drawn by
+``scripts/layout_picture.py`` from the place-4 database.
 
 Placed timing
 -------------
@@ -77,12 +82,12 @@ func and mbist give the same failing set, all inside the estimator::
      - End
    * - -28.8
      - 13
-     - 21 to 25
+     - 20 to 24
      - ``u_est.phase[1]``
      - ``u_est.g_previous[0].u_scale.remainder``, ``quotient`` (scale divider)
    * - -6.4
      - 5
-     - 23 to 24
+     - 22 to 23
      - ``u_est.phase[3]``
      - ``u_est.g_pattern[0].u_mean.remainder`` (mean divider)
 
@@ -112,3 +117,13 @@ note that ``rst_core_n`` and ``rst_ring_n`` are timed by ``set_max_delay`` alone
 
     fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.3858] ns as written at SS)
     fail input_delay/shift: dec_cw_strobe, desc_data[0], desc_data[10] and 138 more: no [[timing.port]] gives input_ns (the SDC has [0, 2] ns as written at SS)
+
+With a run-time copy of the configuration that adds those two budgets (``scan_*`` at 0.3858 ns in
+``func`` and ``mbist``, every port at 2 ns in ``shift``), the same early run passed all five of
+its checks::
+
+    PASS  sdc          30 of 30 items passed, 264 s
+    SIGNOFF PARTIAL signoff_test (not signed off): 5 passed; ...
+
+A clean ``make ci-place FLOW_BUILD=build/flow_dev/clean`` rebuilt every stage's database equal to
+place-4's (the same hashes from synthesis to detailed placement) and passed in 28 min 39 s on 4 threads.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Add the SRAM and logic IR solutions of flow/ir_floorplan.tcl node by node and report the worst drop."""
+"""Worst IR drop of flow/ir_floorplan.tcl's two solutions, and the SRAMs' share as their difference."""
 
 import argparse
 import csv
@@ -29,15 +29,15 @@ def main():
     folder = pathlib.Path(args.folder)
     over = 0
     for net, supply in (("VDD", args.vdd), ("VSS", 0.0)):
-        sram = drops(folder / f"{net}.sram.csv", supply)
+        full = drops(folder / f"{net}.full.csv", supply)
         logic = drops(folder / f"{net}.logic.csv", supply)
-        both = {node: (sram[node][0] + logic[node][0],) + sram[node][1:] for node in sram if node in logic}
-        for load, table in (("SRAMs", sram), ("logic", logic), ("both", both)):
+        share = {node: (full[node][0] - logic[node][0],) + full[node][1:] for node in full if node in logic}
+        for load, table in (("logic and SRAMs", full), ("logic alone", logic), ("SRAMs' share", share)):
             drop, x, y = max(table.values())
             percent = 100.0 * drop / args.vdd
-            over += percent > args.limit_pct
-            print(f"{net} {load:5s} worst {1000 * drop:5.1f} mV = {percent:4.2f}% at ({x:.1f}, {y:.1f}) um")
-    print(f"{over} figures over {args.limit_pct:g}%")
+            over += load == "logic and SRAMs" and percent > args.limit_pct
+            print(f"{net} {load:16s} worst {1000 * drop:5.1f} mV = {percent:4.2f}% at ({x:.1f}, {y:.1f}) um")
+    print(f"{over} rails over {args.limit_pct:g}%")
     return 0
 
 

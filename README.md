@@ -21,8 +21,8 @@ Figures from the bench and function checks come from `signoff run --only lock,de
 | Setup in func and mbist at SS with OCV | met | WNS -28.8 ps, TNS -159 ps after placement, ideal clocks | place-4 |
 | Hold at FF | met | open: not yet run (+10.5 ps at SS, ideal clocks) | place-4 |
 | Starting utilization | 54% | 54.1% at the floorplan, 53.8% placed | place-4 |
-| Static IR drop | at most 2% per rail | open: 4.3% worst (VDD, east band) with default activity | runs/ir_floorplan.rst |
-| SLVT share of cells | at most 35% | open: not yet measured by a project script | |
+| Static IR drop | at most 2% per rail | open: 2.23% VDD, 1.43% VSS, worst in the east band, logic at default activity | place-4, runs/ir_floorplan.rst |
+| SLVT share of cells | at most 35% | about 11%, counted by hand in the place-4 database; no project script yet | place-4 |
 | Port budgets, exceptions, constraints in every mode | as the specification | pass | `signoff run --early` on place-4 |
 
 ## Status
