@@ -137,6 +137,8 @@ ir-floorplan: $(STAMPS)/place.done
 SIGNOFF_CONFIG = signoff/gusset_llr.toml
 SIGNOFF_OUT = build/signoff
 CI_CORES ?= 6
+# The flow's stamps include the thread count, so every CI flow step uses the same one
+CI_FLOW_CORES ?= 8
 
 .PHONY: ci test-model cases function-checks layout-picture
 
@@ -157,10 +159,10 @@ function-checks:
 # the flow-side checks and signoff --early on the placed database
 ci: test-model
 	$(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
-	  $(MAKE) --no-print-directory ci-place NUM_CORES=8; flow=$$?; \
+	  $(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
 	  wait $$function; checks=$$?; cat $(SIGNOFF_OUT)-function.log; \
 	  test $$flow -eq 0 -a $$checks -eq 0
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES)
 
 # Layout picture of the placed design for the README (runs/layout_place.png is made by this)
 layout-picture: $(STAMPS)/place.done
