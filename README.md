@@ -27,7 +27,7 @@ Figures from the bench and function checks come from `signoff run --only lock,de
 
 ## Status
 
-The design is placed, not routed, and not signed off. Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the full-size RTL at `FFE_TAPS` 3, the reference model and its cases, the self-checking testbench, the constraints of the three modes, and the flow through global placement with its floorplan, power grid, scan swap and chain stitching. Open: the estimator's divider paths (the only failing setup paths after placement), the clock tree, hold at FF, routing, GDS and the full sign-off run, the IR drop in the east band, and RTL freeze with the outline.
+The design is placed, not routed, and not signed off. Closed: the specification (the design plan and the interface document in doc/), the design review table, the full-size RTL at `FFE_TAPS` 3, the reference model and its cases, the self-checking testbench, the constraints of the three modes, and the flow through detailed placement with its floorplan, power grid, scan swap and chain stitching. Open: the estimator's divider paths (the only failing setup paths after placement), the clock tree, hold at FF, routing, GDS and the full sign-off run, the IR drop in the east band, and RTL freeze with the outline.
 
 The design is flat: one level, `gusset_llr`, so sign-off timing is flat timing.
 
