@@ -140,11 +140,15 @@ CI_CORES ?= 6
 # The flow's stamps include the thread count, so every CI flow step uses the same one
 CI_FLOW_CORES ?= 8
 
-.PHONY: ci test-model cases function-checks layout-picture
+.PHONY: ci test-model cases function-checks layout-picture reset-xcheck
 
 # Reference model self-checks, including the committed cases against their generator
 test-model:
 	python3 -m pytest -q tests
+
+# Four-state reset simulation in Icarus: no output is unknown after the resets
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
 
 # Regenerate the bench's cases from the reference model
 cases:

@@ -23,6 +23,7 @@ Figures from the bench and function checks come from `signoff run --only lock,de
 | Starting utilization | 54% | 54.1% at the floorplan, 53.8% placed | place-4 |
 | Static IR drop | at most 2% per rail | open: 2.23% VDD, 1.43% VSS, worst in the east band, logic at default activity | place-4, runs/ir_floorplan.rst |
 | SLVT share of cells | at most 35% | about 11%, counted by hand in the place-4 database; no project script yet | place-4 |
+| Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles after release | `make reset-xcheck` |
 | Port budgets, exceptions, constraints in every mode | as the specification | pass | `signoff run --early` on place-4 |
 
 ## Status
@@ -37,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan, constraint and supply checks, and `signoff run --early` on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
+It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan, constraint and supply checks, and `signoff run --early` on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make reset-xcheck` (the four-state reset simulation in Icarus, also run by the model tests).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
