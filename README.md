@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan, constraint and supply checks, and `signoff run --early` on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make reset-xcheck` (the four-state reset simulation in Icarus, also run by the model tests).
+It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, constraint and supply checks, and `signoff run --early` on the placed database. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make reset-xcheck` (the four-state reset simulation in Icarus, also run by the model tests).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
