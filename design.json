@@ -7,8 +7,7 @@
     "rtl/common/sync_cell.sv",
     "rtl/mem/mbist_collar.sv",
     "rtl/mem/mem_coef.sv",
-    "rtl/mem/mem_hist.sv",
-    "rtl/mem/mem_symbuf.sv",
+    "rtl/mem/mem_regfile.sv",
     "rtl/burst_seq.sv",
     "rtl/coef_store.sv",
     "rtl/command_crossing.sv",

@@ -93,7 +93,7 @@ module hist
       .write_data   (write_data)
     );
 
-    mem_hist u_mem (
+    mem_regfile #(.ADDR_WIDTH(6)) u_mem (
       .clk         (clk),
       .rst         (rst),
       .re          (read_enable),

@@ -94,7 +94,7 @@ module symbuf (
   assign rd_data = upper_half[2] ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    mem_symbuf u_mem (
+    mem_regfile #(.ADDR_WIDTH(7)) u_mem (
       .clk         (clk),
       .rst         (rst),
       .re          (bank_re[b]),

@@ -1,7 +1,7 @@
 Trial netlist: bench, coverage, mutants and the tap count
 ==========================================================
 
-The full-size RTL was run through ``signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants -j 6`` at commit fe6dbc1 (``FFE_TAPS`` 3), and synthesized with the flow's settings at 5 and at 3 taps.
+The full-size RTL was run through ``signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants -j 6`` at commit fe6dbc1 (``FFE_TAPS`` 3), and synthesized with the flow's settings at 5 and at 3 taps. The same checks were repeated after the descriptor-path change (8284386) and after the two register-file wrappers were merged into one, with the same results and the same survivors. The line numbers below are those of the last run.
 
 Bench, coverage and mutants
 ---------------------------
@@ -36,10 +36,10 @@ All eleven runs passed, together in 2.2 s of simulation. The workload run printe
 The mutant bar is met with no margin, so we read every survivor:
 
 * ``symbuf.sv:62``, bit 61 of the write word stuck at 0 in the hold branch. The held word is never written, so no input reaches a difference.
-* ``burst_seq.sv:199``, the clear phase test inverted for ``seeds_cleared``. The clear then waits for the invalidation's done pulse itself, and since the histogram clear (69 cycles) always ends before the invalidation (256 cycles), the core becomes ready at the same edge. No input separates them.
+* ``burst_seq.sv:200``, the clear phase test inverted for ``seeds_cleared``. The clear then waits for the invalidation's done pulse itself, and since the histogram clear (69 cycles) always ends before the invalidation (256 cycles), the core becomes ready at the same edge. No input separates them.
 * ``mbist_collar.sv:32``, the read enable inverted in the collar of histogram lane 4. The collar then reads and compares in the write cycles. The injected fault, which inverts bit 0 of every written word, is still caught there, so the run with injection gives the same index. A test would need a macro model with a stuck cell that only the true read order finds, and our models have none. This is a listed weakness of the BIST tests.
 * ``mem_coef.sv:51``, the BIST chip enable of the coefficient store stuck at 1. This adds reads in idle BIST cycles that nothing compares.
-* ``burst_seq.sv:380`` (control), the reset of ``wb_req`` lost. It differs only when a core reset arrives in the single cycle of a write-back request, which no run times exactly.
+* ``burst_seq.sv:382`` (control), the reset of ``wb_req`` lost. It differs only when a core reset arrives in the single cycle of a write-back request, which no run times exactly.
 * ``est.sv:165`` (control), the combine phase inverted. The combined value is reloaded in every other phase from operands that no longer change, so the result is the same.
 
 Planted fault

@@ -1,15 +1,15 @@
-// fakeregfile_64x64 with registered read data and its BIST collar
+// Register-file macro (fakeregfile_64x64 or fakeregfile_128x64) with registered read data and its BIST collar
 
-module mem_hist #(
-  parameter int DEPTH = 64
+module mem_regfile #(
+  parameter int ADDR_WIDTH = 6
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        re,
-  input  logic [5:0]  raddr,
+  input  logic [ADDR_WIDTH-1:0] raddr,
   output logic [63:0] rdata,
   input  logic        we,
-  input  logic [5:0]  waddr,
+  input  logic [ADDR_WIDTH-1:0] waddr,
   input  logic [63:0] wdata,
   input  logic        bist_sel,
   input  logic        bist_we,
@@ -21,13 +21,15 @@ module mem_hist #(
   output logic        bist_fail
 );
 
+  localparam int DEPTH = 1 << ADDR_WIDTH;
+
   logic        bist_write;
   logic        bist_read;
   logic [63:0] bist_word;
   logic        macro_ren;
-  logic [5:0]  macro_raddr;
+  logic [ADDR_WIDTH-1:0] macro_raddr;
   logic        macro_wen;
-  logic [5:0]  macro_waddr;
+  logic [ADDR_WIDTH-1:0] macro_waddr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
   logic        read_pending;
@@ -51,22 +53,37 @@ module mem_hist #(
 
   // Collar muxes, the only logic in front of the macro
   assign macro_ren = bist_sel ? bist_read : re;
-  assign macro_raddr = bist_sel ? bist_addr[5:0] : raddr;
+  assign macro_raddr = bist_sel ? bist_addr[ADDR_WIDTH-1:0] : raddr;
   assign macro_wen = bist_sel ? bist_write : we;
-  assign macro_waddr = bist_sel ? bist_addr[5:0] : waddr;
+  assign macro_waddr = bist_sel ? bist_addr[ADDR_WIDTH-1:0] : waddr;
   assign macro_wdata = bist_sel ? bist_word : wdata;
 
-  fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .ren_in    (macro_ren),
-    .raddr_in  (macro_raddr),
-    .rdata_out (macro_rdata),
-    .wclk      (clk),
-    .wen_in    (macro_wen),
-    .waddr_in  (macro_waddr),
-    .wdata_in  (macro_wdata),
-    .wmask_in  ({64{1'b1}})
-  );
+  // The macro of the depth
+  if (ADDR_WIDTH == 6) begin : g_macro
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (macro_ren),
+      .raddr_in  (macro_raddr),
+      .rdata_out (macro_rdata),
+      .wclk      (clk),
+      .wen_in    (macro_wen),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  ({64{1'b1}})
+    );
+  end else begin : g_macro
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (macro_ren),
+      .raddr_in  (macro_raddr),
+      .rdata_out (macro_rdata),
+      .wclk      (clk),
+      .wen_in    (macro_wen),
+      .waddr_in  (macro_waddr),
+      .wdata_in  (macro_wdata),
+      .wmask_in  ({64{1'b1}})
+    );
+  end
 
   // Read register, loaded only by a read so that it holds between reads
   always_ff @(posedge clk) begin
