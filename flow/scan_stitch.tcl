@@ -53,55 +53,51 @@ proc order_column {flops} {
                    [lmap item [lsort -integer -index 1 $up] { lindex $item 0 }]]
 }
 
-set chains {}
-set sorted [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
-set count [llength $sorted]
-if {$count > $core_chains * $max_length} { utl::error FLW 922 "$count core flops exceed $core_chains chains of $max_length" }
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [order_column [lrange $sorted $first $last]]
+# A synchronizer's first stage must feed only its second stage, so the second stage follows it
+# directly in its chain, which also keeps every chain from ending on a first stage. The second
+# stage is found by name: between the two sit the QN inverter and the synchronous reset gate,
+# so they share no net. Only sync_cell has a register named stage1. Its second stage drives the
+# output q and takes that name in synthesis.
+set by_cell [dict create]
+foreach inst [concat $core_flops $ring_flops] {
+    if {[regexp {^(.*)\.(stage1|stage2|q)(\$.*)?$} [$inst getName] -> cell stage]} { dict set by_cell $cell $stage $inst }
 }
-if {[llength $ring_flops] > $max_length} { utl::error FLW 923 "[llength $ring_flops] ring flops exceed one chain" }
-lappend chains [order_column $ring_flops]
-
-# A synchronizer's first stage must feed only its second stage, so the second stage follows
-# it directly; and no chain may end on a first stage. Only sync_cell has a register named stage1.
-proc is_first_stage {inst} {
-    set name [$inst getName]
-    return [string match *.stage1* $name]
-}
-
-proc second_stage {inst} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
-        }
+set second_of [dict create]
+dict for {cell stages} $by_cell {
+    if {![dict exists $stages stage1]} continue
+    set first [dict get $stages stage1]
+    set next ""
+    foreach stage {stage2 q} {
+        if {[dict exists $stages $stage]} { set next [dict get $stages $stage] }
     }
-    return ""
+    if {$next eq ""} { utl::error FLW 926 "no second stage for [$first getName]" }
+    if {[dict get $domain $next] ne [dict get $domain $first]} { utl::error FLW 927 "[$next getName] is on another clock than its first stage" }
+    dict set second_of $first $next
+}
+set seconds [dict values $second_of]
+set core_flops [lmap inst $core_flops { if {$inst in $seconds} continue; set inst }]
+set ring_flops [lmap inst $ring_flops { if {$inst in $seconds} continue; set inst }]
+
+proc with_second_stages {chain second_of} {
+    set result {}
+    foreach inst $chain {
+        lappend result $inst
+        if {[dict exists $second_of $inst]} { lappend result [dict get $second_of $inst] }
+    }
+    return $result
 }
 
 set ordered {}
-foreach chain $chains {
-    set moved [dict create]
-    set result {}
-    foreach inst $chain {
-        if {[dict exists $moved $inst]} continue
-        lappend result $inst
-        if {[is_first_stage $inst]} {
-            set next [second_stage $inst]
-            if {$next ne "" && $next in $chain && ![dict exists $moved $next] && $next ni $result} {
-                lappend result $next
-                dict set moved $next 1
-            }
-        }
-    }
-    if {[is_first_stage [lindex $result end]]} {
-        set result [concat [lrange $result 0 end-2] [lindex $result end] [lindex $result end-1]]
-    }
-    lappend ordered $result
+set sorted [lmap item [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [centre $inst] 0] }]] { lindex $item 0 }]
+set count [llength $sorted]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend ordered [with_second_stages [order_column [lrange $sorted $first $last]] $second_of]
+}
+lappend ordered [with_second_stages [order_column $ring_flops] $second_of]
+foreach chain $ordered {
+    if {[llength $chain] > $max_length} { utl::error FLW 922 "a chain of [llength $chain] flops exceeds $max_length" }
 }
 
 # A port buffer placed inside the core next to the pin
