@@ -24,9 +24,13 @@ ORFS_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   $(if $(RTL),VERILOG_FILES='$(abspath $(RTL))' VERILOG_INCLUDE_DIRS=)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(build_dir) GUSSET_BUILD=$(build_dir) $(ORFS_SETTINGS)
+# Clock tree, routing and finishing read route.mk, which adds their settings to config.mk
+ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
+  WORK_HOME=$(build_dir) GUSSET_BUILD=$(build_dir) $(ORFS_SETTINGS)
 RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/base
 STAMPS = $(FLOW_BUILD)/stamps
 PLACED = $(RESULTS)/3_place.odb
+FINAL = $(RESULTS)/6_final.odb
 
 # A stage reruns when the content of its inputs or settings changes. Each .sum file is
 # rewritten only when its hash changes, so make compares stamps that move with content.
@@ -42,6 +46,9 @@ SDC_INPUTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/synth.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
   flow/place_supplies.tcl
+CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS = flow/route.mk
+FINISH_INPUTS = flow/route.mk flow/final_rc.tcl
 
 $(STAMPS)/macros.sum: $(MACRO_INPUTS) FORCE
 	$(content_sum)
@@ -52,6 +59,12 @@ $(STAMPS)/sdc.sum: $(SDC_INPUTS) FORCE
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/place.sum: $(PLACE_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
 	$(content_sum)
 
 $(STAMPS)/macros.done: $(STAMPS)/macros.sum
@@ -78,6 +91,24 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	  do-3_place do-3_place.sdc
 	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	$(ORFS_LATE) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	$(ORFS_LATE) do-route
+	touch $@
+
+# Fill, final report with extraction, and the GDS. The SRAMs ship no GDS (GDS_ALLOW_EMPTY).
+$(STAMPS)/finish.done: $(STAMPS)/finish.sum $(STAMPS)/route.done
+	$(ORFS_LATE) do-finish do-gds
+	touch $@
+
+.PHONY: cts route finish
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 .PHONY: synth floorplan place ci-place early ir-floorplan timing-place check-floorplan FORCE
 FORCE:
@@ -144,7 +175,7 @@ CI_FLOW_CORES ?= 8
 
 # Reference model self-checks, including the committed cases against their generator
 test-model:
-	python3 -m pytest -q tests
+	python3 -m pytest -q -rs tests
 
 # Four-state reset simulation in Icarus: no output is unknown after the resets
 reset-xcheck:
@@ -160,14 +191,44 @@ function-checks:
 	  --out $(SIGNOFF_OUT)/function
 
 # The CI run: model checks, function checks beside the flow through global placement, then
-# the flow-side checks and signoff --early on the placed database
+# the flow-side checks, and signoff --early beside the scan shift on the placed database
 ci: test-model
 	$(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
 	  wait $$function; checks=$$?; cat $(SIGNOFF_OUT)-function.log; \
 	  test $$flow -eq 0 -a $$checks -eq 0
-	$(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory scan-shift-place NUM_CORES=$(CI_FLOW_CORES) > $(FLOW_BUILD)-scan.log 2>&1 & scan=$$!; \
+	  $(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES); early=$$?; \
+	  wait $$scan; scan_status=$$?; cat $(FLOW_BUILD)-scan.log; test $$early -eq 0 -a $$scan_status -eq 0
 
 # Layout picture of the placed design for the README (runs/layout_place.png is made by this)
 layout-picture: $(STAMPS)/place.done
 	GUSSET_ODB=$(PLACED) GUSSET_PNG=runs/layout_place.png openroad -python -exit scripts/layout_picture.py
+
+# ---------------------------------------------------------------------------
+# Sign-off: the flow to GDS, the signoff command, and the project's own scripts
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff scan-shift scan-shift-place layout-checks handoff
+
+# Shift through every chain, of the placed netlist in CI and of the routed one at sign-off
+SCAN_REPORT = $(FLOW_BUILD)/reports/asap7/gusset_llr/base/scan_chains.txt
+scan-shift-place: $(STAMPS)/place.done
+	python3 scripts/scan_shift.py --odb $(PLACED) --chains $(SCAN_REPORT) --out $(FLOW_BUILD)/scan_shift_place \
+	  --threads $(NUM_CORES)
+
+scan-shift: $(STAMPS)/finish.done
+	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(SCAN_REPORT) --out $(FLOW_BUILD)/scan_shift --threads $(NUM_CORES)
+
+# SLVT share, utilization, clock skew and insertion, and the IR figure of the full sign-off run
+layout-checks: $(STAMPS)/finish.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef \
+	  --signoff-report $(SIGNOFF_OUT)/gusset_llr/report.json --threads $(NUM_CORES) \
+	  --report $(FLOW_BUILD)/reports/check_layout.txt
+	GUSSET_BUILD=$(build_dir) GUSSET_LAYOUT_ODB=$(abspath $(FINAL)) GUSSET_LAYOUT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	  python3 -m pytest -q -rs tests/test_check_layout.py
+
+signoff: $(STAMPS)/finish.done
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
+	  $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory layout-checks && \
+	  $(MAKE) --no-print-directory reset-xcheck && test $$status -eq 0

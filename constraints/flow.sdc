@@ -18,5 +18,10 @@ set ring_budget 4000
 set scan_fraction 0.4
 source [file join $constraints interfaces.sdc]
 
-set_input_delay {*}$core_side -max [expr {$scan_fraction * $core_period}] [get_ports scan_en]
+# scan_en switches only at the 5 ns shift period, with 40% of it outside (mode shift). Against
+# the core clock it gets the same 3 ns to its 8,600 SE pins: an input delay of the core period
+# less those 3 ns. Without it, repair would build an at-speed enable tree that no mode needs.
+set shift_period 5000.0
+set scan_enable_budget [expr {(1.0 - $scan_fraction) * $shift_period}]
+set_input_delay {*}$core_side -max [expr {$core_period - $scan_enable_budget}] [get_ports scan_en]
 set_input_delay {*}$core_side -min 0 [get_ports scan_en]

@@ -2,6 +2,12 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
 
+# Every step after synthesis loads the slow and the fast corner, so repair sees setup at SS and
+# hold at FF. The SRAMs have one typical view, read in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan: outline, regions, macros and pins. With FFE_TAPS at 3, the cells take 10,183 um2
 # after the scan swap, taps included, and the SRAMs 4,635 um2; at 54% that is 27,440 um2, so
 # 209.09 x 130.68 um at 1.6:1 (484 rows, top edge on the M4 track grid). Regions by content at

@@ -1,0 +1,20 @@
+# OpenROAD-flow-scripts configuration of gusset_llr after placement: clock tree, routing and
+# finishing. The steps up to placement read config.mk alone.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree. Our own steps around the tree builder: the trunk from the west pin and the SRAM
+# clock pins taken off before (cts_pre.tcl), the SRAM leaves, the constraints again and timing
+# repair after (cts_post.tcl). BUFx12 in LVT, the first Vt named, gives the tree.
+export PRE_CTS_TCL = $(GUSSET_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GUSSET_ROOT)/flow/cts_post.tcl
+
+# Repair at both corners. The hold margin covers the difference between placement parasitics
+# and the extracted ones.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(GUSSET_ROOT)/flow/final_rc.tcl
