@@ -1,0 +1,68 @@
+"""The layout check must fail on recorded bad figures, on a sign-off run fed elsewhere and on a tightened goal."""
+
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+SCRIPT = ROOT / "scripts" / "check_layout.py"
+RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "gusset_llr" / "base"
+ODB = pathlib.Path(os.environ.get("GUSSET_LAYOUT_ODB", RESULTS / "6_final.odb"))
+SPEF = pathlib.Path(os.environ.get("GUSSET_LAYOUT_SPEF", RESULTS / "6_final.spef"))
+
+
+def check(*options, timeout=60):
+    return subprocess.run([sys.executable, str(SCRIPT), *options], capture_output=True, text=True, timeout=timeout, cwd=ROOT)
+
+
+def rows(output, status):
+    return [line for line in output.splitlines() if line.startswith(status)]
+
+
+def test_good_figures_pass():
+    run = check("--figures", str(CASES / "layout_checks_good.json"))
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert not rows(run.stdout, "FAIL")
+
+
+def test_broken_figures_fail():
+    run = check("--figures", str(CASES / "layout_checks_broken.json"))
+    assert run.returncode == 1, run.stdout + run.stderr
+    failed = rows(run.stdout, "FAIL")
+    expected = ["SLVT share", "final utilization", "clk_core skew"]
+    missing = [what for what in expected if not any(re.match(rf"FAIL\s+{what}\s", line) for line in failed)]
+    assert not missing, "not reported: " + ", ".join(missing)
+    assert any("not measured" in line for line in failed if "final utilization" in line)
+    assert len(failed) == len(expected), "\n".join(failed)
+
+
+def test_sources_off_the_bumps_fail():
+    run = check("--figures", str(CASES / "layout_checks_good.json"),
+                "--signoff-report", str(CASES / "layout_signoff_moved" / "report.json"))
+    assert run.returncode == 1, run.stdout + run.stderr
+    assert [line.split("  ")[1] for line in rows(run.stdout, "FAIL")] == ["VDD sources are the bump points"]
+    assert any(re.match(r"PASS\s+VSS sources are the bump points", line) for line in rows(run.stdout, "PASS"))
+    assert any(re.match(r"INFO\s+VDD IR drop\s+1\.32%", line) for line in rows(run.stdout, "INFO"))
+
+
+# About a minute on the routed database at four threads
+@pytest.mark.skipif(not ODB.exists(), reason=f"needs a database with a clock tree at {ODB}")
+def test_low_slvt_goal_fails_on_database(tmp_path):
+    goals = json.loads((ROOT / "scripts" / "layout_goals.json").read_text())
+    goals["slvt_share_pct_max"] = 5.0
+    (tmp_path / "goals.json").write_text(json.dumps(goals))
+    options = ["--odb", str(ODB), "--goals", str(tmp_path / "goals.json"), "--threads", "4"]
+    if SPEF.exists():
+        options += ["--spef", str(SPEF)]
+    run = check(*options, timeout=300)
+    assert run.returncode == 1, run.stdout + run.stderr
+    line = next((line for line in rows(run.stdout, "FAIL") if re.match(r"FAIL\s+SLVT share\s", line)), None)
+    assert line, run.stdout + run.stderr
+    assert float(re.search(r"([\d.]+)%", line).group(1)) > 5.0
+    assert not any(line.startswith("FAIL  measurement") for line in run.stdout.splitlines()), run.stdout
