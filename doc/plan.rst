@@ -134,16 +134,16 @@ From the last preamble cycle at the west pins to the first LLR word of that burs
      - 5
    * - Sweep of 64 bins: read, read register, three tree levels, moments
      - 72
-   * - Means, sums of squares, variances and scales (radix-4 division)
-     - 27
+   * - Means, sums of squares, variances and scales (radix-4 division, each divider loaded a cycle before its steps)
+     - 28
    * - Parameter load, buffer read and register, subtract, two multiply stages, saturate, east output register
      - 8
    * - Total
-     - 118
+     - 119
 
 The RTL's figure is measured by the testbench's workload run.
 
-A burst's payload and the guard after it must last at least 80 cycles, because the sweep reads and clears the histograms in 64 cycles plus its pipeline, and the next burst's preamble must find them clear. The buffer's 256 words cover the 118 cycles of calibration and leave 138 words for grant waits, which are made up during the next preamble and guard.
+A burst's payload and the guard after it must last at least 80 cycles, because the sweep reads and clears the histograms in 64 cycles plus its pipeline, and the next burst's preamble must find them clear. The buffer's 256 words cover the 119 cycles of calibration and leave 137 words for grant waits, which are made up during the next preamble and guard.
 
 Memories
 --------
@@ -244,7 +244,16 @@ Power grid
 
 M1 and M2 carry the followpin rails, M5 and M6 straps at a 2.7 um pitch and M7 straps at 5.4 um, and M8 and M9 form the top mesh at 8 um. Signals stay on M2 to M7. The chip feeds each rail at bumps on a 40 um grid, VDD and VSS offset by 20 um, each bump landing on the M9 straps under a 16 um pad, and the points where those straps pass under the pad are the supply sources. An IR run on the placed floorplan, with each SRAM at 4 mW, showed that the drop sits in the via stacks from the rails to M5, so the M5 and M6 pitch, not the top mesh, was halved.
 
+Clock tree
+----------
+
+``clk_core`` enters at mid-height on the west edge. A BUFx24 right at the pin drives the trunk along the centre line to the root of the tree, which the tree builder puts at the centre of the flops, so the samples' registers at the west edge and the mapper's column at the east edge sit at about the same distance from the root. The tree is BUFx12 in LVT, and clock nets are estimated as M5 wires (19 ohm/um against the platform's 51), which is where they are routed. The four clock gates (trainer, histograms, estimator, BIST controller) hang on the same root, and the tree builder inserts delay buffers in front of the ungated flops to balance the gated branches.
+
+The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, fed from the tap of the built tree whose arrival puts the SRAM's clock 40 to 100 ps ahead of the mean flop arrival. The 40 ps cover the SRAM's 50 ps input hold at FF, since every SRAM input comes from a register and a collar mux, and an early clock also lends time to the 218 ps read. Up to 100 ps ahead, the write inputs keep ample setup. The east SRAMs (buffer banks and histogram lanes 4 to 7) find no tap early enough within reach, so they come out less far ahead or slightly late, and hold repair buffers their inputs. ``make cts`` reports each SRAM's lead in ``sram_clocks.txt``.
+
+After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``.
+
 Test
 ----
 
-Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks, hold at most 800 flops and never end on a synchronizer's first stage. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
+Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks and hold at most 800 flops: 15 chains of 543 to 545 core flops and one of 459 ring flops. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.

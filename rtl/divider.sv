@@ -1,8 +1,8 @@
-// Radix-4 restoring divider that takes two quotient bits a cycle. The caller holds the
-// divisor and its triple steady through the division and makes sure that the dividend
-// shifted right by QUOTIENT_WIDTH is below the divisor, so the quotient fits its width.
-// The start cycle loads the dividend and takes the first step, and each step cycle after
-// it takes one more, so the result is complete after QUOTIENT_WIDTH / 2 cycles.
+// Radix-4 restoring divider that takes two quotient bits a cycle. The load cycle takes the
+// dividend into the partial remainder and the pending bits without a step, so the operand
+// mux stays off the step's path, and each step cycle after it takes two more quotient bits.
+// The caller holds the divisor and its triple steady through the steps and makes sure that
+// the dividend shifted right by QUOTIENT_WIDTH is below the divisor, so the quotient fits.
 
 module divider #(
   parameter int DIVIDEND_WIDTH = 24,
@@ -10,7 +10,7 @@ module divider #(
   parameter int QUOTIENT_WIDTH = 10
 ) (
   input  logic                      clk,
-  input  logic                      start,
+  input  logic                      load,
   input  logic                      step,
   input  logic [DIVIDEND_WIDTH-1:0] dividend,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
@@ -22,8 +22,6 @@ module divider #(
   localparam int TRIAL_WIDTH = DIVISOR_WIDTH + 2;
 
   logic [QUOTIENT_WIDTH-1:0] pending;
-  logic [QUOTIENT_WIDTH-1:0] bits;
-  logic [DIVISOR_WIDTH-1:0]  partial;
   logic [TRIAL_WIDTH-1:0]    trial;
   logic [TRIAL_WIDTH:0]      less_one;
   logic [TRIAL_WIDTH:0]      less_two;
@@ -31,9 +29,7 @@ module divider #(
   logic [1:0]                digit;
   logic [DIVISOR_WIDTH-1:0]  partial_next;
 
-  assign partial = start ? DIVISOR_WIDTH'(dividend >> QUOTIENT_WIDTH) : remainder;
-  assign bits = start ? dividend[QUOTIENT_WIDTH-1:0] : pending;
-  assign trial = {partial, bits[QUOTIENT_WIDTH-1 -: 2]};
+  assign trial = {remainder, pending[QUOTIENT_WIDTH-1 -: 2]};
 
   // Trial subtractions of one, two and three divisors
   assign less_one = {1'b0, trial} - {3'b000, divisor};
@@ -50,11 +46,15 @@ module divider #(
                       : !less_one[TRIAL_WIDTH] ? less_one[DIVISOR_WIDTH-1:0]
                       : trial[DIVISOR_WIDTH-1:0];
 
+  // The quotient needs no load, since QUOTIENT_WIDTH / 2 steps shift all of it in.
   always_ff @(posedge clk) begin
-    if (start | step) begin
+    if (load) begin
+      remainder <= DIVISOR_WIDTH'(dividend >> QUOTIENT_WIDTH);
+      pending <= dividend[QUOTIENT_WIDTH-1:0];
+    end else if (step) begin
       remainder <= partial_next;
       quotient <= {quotient[QUOTIENT_WIDTH-3:0], digit};
-      pending <= {bits[QUOTIENT_WIDTH-3:0], 2'b00};
+      pending <= {pending[QUOTIENT_WIDTH-3:0], 2'b00};
     end
   end
 

@@ -27,7 +27,7 @@ module est (
   output logic [11:0]  scale1
 );
 
-  localparam int LAST_PHASE = 26;
+  localparam int LAST_PHASE = 27;
 
   logic             start;
   logic             sweep_compute;
@@ -49,7 +49,7 @@ module est (
   logic [3:0][19:0] count_sum;
   logic [3:0][25:0] count_sum_sum;
 
-  logic             mean_start;
+  logic             mean_load;
   logic             mean_step;
   logic             count_sum_ready;
   logic             count_sum_sum_ready;
@@ -58,10 +58,8 @@ module est (
   logic             first_product;
   logic             second_product;
   logic             squares_ready;
-  logic             variance_start;
   logic             variance_step;
   logic             variance_ready;
-  logic             scale_start;
   logic             scale_step;
   logic             scale_ready;
   logic [3:0][9:0]  mean_quotient;
@@ -157,21 +155,20 @@ module est (
     .count_sum_sum    (count_sum_sum)
   );
 
-  // Phases of the computation
-  assign mean_start = computing && phase == 5'd0;
-  assign mean_step = computing && phase >= 5'd1 && phase <= 5'd4;
+  // Phases of the computation. Each divider loads its operands one cycle ahead of its
+  // steps, so that the phase decode and the operand mux stay off the step's path.
+  assign mean_load = computing && phase == 5'd0;
+  assign mean_step = computing && phase >= 5'd1 && phase <= 5'd5;
   assign count_sum_ready = computing && phase == 5'd1;
   assign count_sum_sum_ready = computing && phase == 5'd2;
   assign moments_combine = computing && phase == 5'd3;
-  assign means_ready = computing && phase == 5'd5;
-  assign first_product = computing && phase == 5'd6;
-  assign second_product = computing && phase == 5'd7;
-  assign squares_ready = computing && phase == 5'd8;
-  assign variance_start = computing && phase == 5'd9;
-  assign variance_step = computing && phase >= 5'd10 && phase <= 5'd18;
-  assign variance_ready = computing && phase == 5'd19;
-  assign scale_start = computing && phase == 5'd20;
-  assign scale_step = computing && phase >= 5'd21 && phase <= 5'd25;
+  assign means_ready = computing && phase == 5'd6;
+  assign first_product = computing && phase == 5'd7;
+  assign second_product = computing && phase == 5'd8;
+  assign squares_ready = computing && phase == 5'd9;
+  assign variance_step = computing && phase >= 5'd10 && phase <= 5'd19;
+  assign variance_ready = computing && phase == 5'd20;
+  assign scale_step = computing && phase >= 5'd21 && phase <= 5'd26;
   assign scale_ready = computing && phase == 5'(LAST_PHASE);
 
   // Means: trunc(16 * S1 / N) as a division of magnitudes. With mean * N = 16 * S1 - rem,
@@ -189,7 +186,12 @@ module est (
     assign negative = first_moment[p][19];
     assign magnitude = negative ? -first_moment[p] : first_moment[p];
     assign dividend = {magnitude, 4'h0};
-    assign count_triple = {2'b00, count[p]} + {1'b0, count[p], 1'b0};
+
+    always_ff @(posedge estimator_clk) begin
+      if (mean_load) begin
+        count_triple <= {2'b00, count[p]} + {1'b0, count[p], 1'b0};
+      end
+    end
 
     divider #(
       .DIVIDEND_WIDTH (24),
@@ -197,7 +199,7 @@ module est (
       .QUOTIENT_WIDTH (10)
     ) u_mean (
       .clk            (estimator_clk),
-      .start          (mean_start),
+      .load           (mean_load),
       .step           (mean_step),
       .dividend       (dividend),
       .divisor        (count[p]),
@@ -206,6 +208,8 @@ module est (
       .remainder      (remainder)
     );
 
+    // The moments hold until the next sweep accumulates, which the 80-cycle gap between
+    // preambles puts well after the means are taken.
     assign present = (count[p] != '0);
     assign magnitude_mean[p] = present ? mean_quotient[p] : '0;
     assign spread[p] = present ? dividend[22:0] + {9'd0, remainder} : '0;
@@ -232,6 +236,7 @@ module est (
     logic [27:0] product_high;
     logic [27:0] product_low;
     logic [34:0] squares;
+    logic [34:0] sum_of_squares;
     logic [11:0] mean_zero;
     logic [11:0] mean_one;
     logic [11:0] delta;
@@ -247,7 +252,7 @@ module est (
     assign mean_one = {mean[2*q+1][10], mean[2*q+1]};
 
     always_ff @(posedge estimator_clk) begin
-      if (mean_start) begin
+      if (mean_load) begin
         pooled_count <= count[2*q] + count[2*q+1];
       end
       if (mean_step) begin
@@ -271,10 +276,10 @@ module est (
       end
     end
 
-    // Sum of squares over phases 6 to 8. The 10 x 23 multiply is split into two halves of
+    // Sum of squares over phases 7 to 9. The 10 x 23 multiply is split into two halves of
     // the mean, added in the next cycle, to fit the period. The multipliers run from
     // registers every cycle, and pattern 2q + 1 moves into the factor registers after
-    // the products of pattern 2q.
+    // the products of pattern 2q. Its products come off as the variance divider loads.
     always_ff @(posedge estimator_clk) begin
       if (means_ready) begin
         factor_mean <= magnitude_mean[2*q];
@@ -291,10 +296,9 @@ module est (
       if (second_product) begin
         squares <= {2'b00, second_sum, 8'h00} - {2'b00, product_high, 5'd0} - {7'd0, product_low};
       end
-      if (squares_ready) begin
-        squares <= squares - {2'b00, product_high, 5'd0} - {7'd0, product_low};
-      end
     end
+
+    assign sum_of_squares = squares - {2'b00, product_high, 5'd0} - {7'd0, product_low};
 
     // Offset, and delta * G * 64 for a positive delta
     always_ff @(posedge estimator_clk) begin
@@ -315,9 +319,9 @@ module est (
       .QUOTIENT_WIDTH (20)
     ) u_variance (
       .clk            (estimator_clk),
-      .start          (variance_start),
+      .load           (squares_ready),
       .step           (variance_step),
-      .dividend       (squares),
+      .dividend       (sum_of_squares),
       .divisor        (pooled_count),
       .divisor_triple (pooled_triple),
       .quotient       (variance_quotient),
@@ -328,10 +332,12 @@ module est (
 
     assign variance = (pooled_count == '0) ? '0 : variance_quotient;
 
-    // A zero variance counts as saturated too, since (delta * G * 64) >> 12 >= 0.
+    // A zero variance counts as saturated too, since (delta * G * 64) >> 12 >= 0. The scale
+    // divider takes the raw quotient to keep the zero-count mux off its step. Without counts
+    // the variance is zero, so the scale saturates and that quotient is never used.
     always_ff @(posedge estimator_clk) begin
       if (variance_ready) begin
-        variance_triple <= {2'b00, variance} + {1'b0, variance, 1'b0};
+        variance_triple <= {2'b00, variance_quotient} + {1'b0, variance_quotient, 1'b0};
         saturated <= {8'd0, scale_dividend[23:12]} >= variance;
       end
     end
@@ -342,10 +348,10 @@ module est (
       .QUOTIENT_WIDTH (12)
     ) u_scale (
       .clk            (estimator_clk),
-      .start          (scale_start),
+      .load           (variance_ready),
       .step           (scale_step),
       .dividend       (scale_dividend),
-      .divisor        (variance),
+      .divisor        (variance_quotient),
       .divisor_triple (variance_triple),
       .quotient       (scale_quotient),
       /* verilator lint_off PINCONNECTEMPTY */
