@@ -232,3 +232,9 @@ signoff: $(STAMPS)/finish.done
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
 	  $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory layout-checks && \
 	  $(MAKE) --no-print-directory reset-xcheck && test $$status -eq 0
+
+# Hand-off views for the receiver integrator: GDS, LEF, Liberty per corner, netlist, SPEF and
+# the SDC of each mode
+HANDOFF = build/handoff
+handoff: $(STAMPS)/finish.done
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(RESULTS) $(HANDOFF)
