@@ -201,9 +201,9 @@ ci: test-model
 	  $(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES); early=$$?; \
 	  wait $$scan; scan_status=$$?; cat $(FLOW_BUILD)-scan.log; test $$early -eq 0 -a $$scan_status -eq 0
 
-# Layout picture of the placed design for the README (runs/layout_place.png is made by this)
-layout-picture: $(STAMPS)/place.done
-	GUSSET_ODB=$(PLACED) GUSSET_PNG=runs/layout_place.png openroad -python -exit scripts/layout_picture.py
+# Layout picture of the routed design for the README (runs/layout_route.png is made by this)
+layout-picture: $(STAMPS)/finish.done
+	GUSSET_ODB=$(FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
 # Sign-off: the flow to GDS, the signoff command, and the project's own scripts

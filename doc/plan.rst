@@ -239,6 +239,29 @@ Regions are sized by the cells of their units at the same density rather than in
 
 The histogram rows follow the lanes: H0 to H5 run west to east along the south edge and H11 to H6 west to east along the north edge, so the lanes nearest an edge feed the macros nearest the equalizer. The first placement with H0 to H5 in the north row put each half of the equalizer on the far side of its own pins. The two rows halve the span of the sweep tree against one row along the long axis. Macros are placed R0, on the M4 track grid, with a 1.5 um halo and a pin channel on their west side. The equalizer-to-buffer bus of 128 bits crosses the middle region with one register stage at mid-die.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit c4a21bf on, with ``FFE_TAPS`` at 3 and this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 211.248
+     - 132.84
+     - 28,062.2
+   * - Core
+     - 209.088
+     - 130.68
+     - 27,323.6
+
+After freeze an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. The last change before freeze loaded the estimator's dividers a cycle ahead of their steps, because the first clock tree run stalled at -41 ps in them.
+
 Power grid
 ----------
 
@@ -249,9 +272,9 @@ Clock tree
 
 ``clk_core`` enters at mid-height on the west edge. A BUFx24 right at the pin drives the trunk along the centre line to the root of the tree, which the tree builder puts at the centre of the flops, so the samples' registers at the west edge and the mapper's column at the east edge sit at about the same distance from the root. The tree is BUFx12 in LVT, and clock nets are estimated as M5 wires (19 ohm/um against the platform's 51), which is where they are routed. The four clock gates (trainer, histograms, estimator, BIST controller) hang on the same root, and the tree builder inserts delay buffers in front of the ungated flops to balance the gated branches.
 
-The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, fed from the tap of the built tree whose arrival puts the SRAM's clock 40 to 100 ps ahead of the mean flop arrival. The 40 ps cover the SRAM's 50 ps input hold at FF, since every SRAM input comes from a register and a collar mux, and an early clock also lends time to the 218 ps read. Up to 100 ps ahead, the write inputs keep ample setup. The east SRAMs (buffer banks and histogram lanes 4 to 7) find no tap early enough within reach, so they come out less far ahead or slightly late, and hold repair buffers their inputs. ``make cts`` reports each SRAM's lead in ``sram_clocks.txt``.
+The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, fed from the tap of the built tree whose arrival puts the SRAM's clock 40 to 100 ps ahead of the mean flop arrival. The 40 ps cover the SRAM's 50 ps input hold at FF, since every SRAM input comes from a register and a collar mux, and an early clock also lends time to the 218 ps read. Up to 100 ps ahead, the write inputs keep ample setup. The east SRAMs (buffer banks and histogram lanes 4 to 7) find no tap early enough within reach, so they come out less than 40 ps ahead, and hold repair buffers their inputs. ``make cts`` reports each SRAM's lead in ``sram_clocks.txt``. After routing, run route-1 measured every SRAM clock 16 to 128 ps ahead of the mean flop arrival.
 
-After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``.
+After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``. Run route-1 missed both on ``clk_core`` (89.9 ps and 411.4 ps after routing), because the tree builder balances the gated branches coarsely, with delay buffers in front of the ungated flops. Sign-off's own clock checks, the clock slew and the port registers' distance from the mean arrival, pass.
 
 Test
 ----

@@ -1,8 +1,8 @@
 # Flow runs
 
-Each row is one run of `make place` on the real RTL, every stage from synthesis on. Timing is at SS (0.63 V, 100 C)
-with placement parasitics, ideal clocks, 5% OCV, 10% on the SRAMs and 30 ps setup uncertainty, so every figure here
-rests on the typical-only SRAM views and is an estimate. DRC and overflow come from routing, which no run here reached.
+Each row is one run of the flow on the real RTL, every stage from synthesis on. Timing is at SS (0.63 V, 100 C) with 5%
+OCV, 10% on the SRAMs and 30 ps setup uncertainty; hold is at FF from cts-1 on. Up to place-4 the figures have placement
+parasitics and ideal clocks. Every figure rests on the typical-only SRAM views and is an estimate.
 
 | Run | RTL and change | Stage reached | WNS func (ps) | TNS func (ps) | Hold WNS (ps) | Overflow | DRC | Cells (um2, utilization) | Record |
 |---|---|---|---|---|---|---|---|---|---|
@@ -10,3 +10,5 @@ rests on the typical-only SRAM views and is an estimate. DRC and overflow come f
 | place-2 | FFE_TAPS 3, histogram rows as in the plan | detailed placement | -141.9 | -3,005 | +10.5 | not routed | not run | 10,119 (49.0%) | [hist_rows.rst](hist_rows.rst) |
 | place-3 | as place-2, histogram rows in lane order | detailed placement | -161.7 | -3,436 | +10.5 | not routed | not run | 10,105 (49.0%) | [hist_rows.rst](hist_rows.rst) |
 | place-4 | FFE_TAPS 3, BIST start off desc_valid; new outline, new grid, port buffers at pins | detailed placement | -28.8 | -159 | +10.5 | not routed | not run | 10,069 (53.8%) | [place_4.rst](place_4.rst), [ir_floorplan.rst](ir_floorplan.rst) |
+| cts-1 | 4a1b665 (trial netlist), flow of 5641bb6 | clock tree repair, stopped | -40.7 (stalled) | -3,637 | not reached | not routed | not run | 10,386 (55%) after the tree | [cts_1.rst](cts_1.rst) |
+| route-1 | c4a21bf (frozen RTL, dividers loaded apart) | GDS, full sign-off | +3.5 (sign-off, extracted) | 0 | +4.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,737 (56%) | [route_1.rst](route_1.rst) |
