@@ -61,7 +61,7 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - 48 mW of histogram SRAMs near a single feed point reads about 7% of static drop.
      - medium
      - Each bump feeds the M9 straps under a 16 um pad, and the M8 and M9 pitch over the histogram rows comes from an IR run on the placed floorplan.
-     - IR run on the floorplan in runs/, sign-off ``ir``
+     - IR run on the floorplan in runs/, sign-off ``ir``, which route-1 misses at 2.52% on VDD along the north edge (open)
    * - 11
      - With a toggle synchronizer, whether the core keeps its configuration after a ring reset depends on how many updates came before.
      - medium
@@ -76,12 +76,12 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - With 300 ps of insertion at the east end, clock to output seemed to exceed the 307 ps left inside the block.
      - none
      - No change. Port budgets count from the mean clock arrival at the registers, and the east column's offset from the mean is held by sign-off's port-register skew check.
-     - Sign-off ``clocks`` and ``slack`` on the ``llr_`` outputs
+     - Sign-off ``clocks`` and ``slack`` on the ``llr_`` outputs, which pass in route-1 (port registers within 30.2 ps of the mean arrival)
    * - 14
      - With the macro clock about 40 ps early, about 21 ps of the 50 ps macro hold margin remain at FF.
      - low
      - Hold at the macro inputs is measured at FF after the clock tree and repaired there.
-     - Clock tree run record at FF
+     - runs/route_1.rst: 1,622 endpoints, most of them SRAM inputs, failed hold at FF after the tree and took 4,717 buffers; sign-off hold passes at +4.7 ps
    * - 15
      - Three short bursts waiting for grants: with a double-buffered parameter bank, C's parameters overwrite A's while A still waits, and A leaves with C's offsets, scale, ONU ID and length, unreported.
      - high

@@ -28,7 +28,7 @@ Function figures come from `make function-checks` at commit c4a21bf (the frozen 
 | SLVT share of cells | at most 35% | 9.8% | `make layout-checks`, route-1 |
 | Clock skew and insertion (plan goals 40 ps, 300 ps) | goals | open: clk_core 89.9 ps skew, 411.4 ps insertion; clk_ring 27.5 ps, 166.0 ps | `make layout-checks`, route-1 |
 | DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs |
-| Scan shift through every chain | passes | 16 of 16 chains on the placed and the routed netlist | `make scan-shift` |
+| Scan shift through every chain | passes | 16 of 16 chains on the routed netlist of route-1; CI shifts the placed one | `make scan-shift` |
 | Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles after release | `make reset-xcheck` |
 
 ## Status
