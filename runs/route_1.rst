@@ -232,5 +232,7 @@ Our own scripts on the final database
      - sources are the 120 VDD and 140 VSS bump points, 2.52% and 2.42%
      - the plan's feed model
 
-``make scan-shift`` passed on all 16 chains and ``make reset-xcheck`` passed. ``make handoff``
-was not run on this database.
+``make scan-shift`` passed on all 16 chains and ``make reset-xcheck`` passed. ``scripts/handoff.sh``
+(the recipe of ``make handoff``) wrote all nine views from this database in 11 minutes: GDS,
+LEF, netlist, SPEF, the Liberty model at SS and at FF (maximum clock tree path 398 ps at SS),
+and the SDC of each mode. The models were not read back at a top level.
