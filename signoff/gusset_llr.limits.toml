@@ -74,3 +74,9 @@ min = 12
 [[goal]]
 figure = "bench_latency_cycles"
 max = 128
+
+# Outline frozen at RTL freeze: die 211.248 x 132.84 um at 1.6:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28062.1
+max = 28062.3
