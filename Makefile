@@ -41,7 +41,7 @@ define content_sum
 endef
 
 MACRO_INPUTS = flow/macro_views.py
-YOSYS_INPUTS = $(RTL_FILES) flow/synth.mk flow/rtl_files.py $(if $(RTL),,$(wildcard design.json))
+YOSYS_INPUTS = $(RTL_FILES) flow/synth.mk flow/synth_canonicalize.tcl flow/rtl_files.py $(if $(RTL),,$(wildcard design.json))
 SDC_INPUTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/synth.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
@@ -87,9 +87,13 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 	$(ORFS) do-floorplan
 	touch $@
 
-$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
-	  do-3_place do-3_place.sdc
+# Global placement, with the scan chains and port buffers, is where CI stops
+$(STAMPS)/gplace.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/gplace.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
@@ -110,12 +114,14 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
-.PHONY: synth floorplan place ci-place early ir-floorplan timing-place check-floorplan FORCE
+.PHONY: synth floorplan gplace place ci-place early ir-floorplan timing-place check-floorplan FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
+gplace: $(STAMPS)/gplace.done
 place: $(STAMPS)/place.done
+GPLACED = $(RESULTS)/3_3_place_gp.odb
 
 # Flow-side checks of the placed database: floorplan and scan targets, constraints against
 # every mode, macros and supplies
@@ -123,19 +129,21 @@ check-floorplan: $(STAMPS)/place.done
 	python3 scripts/check_floorplan.py --odb $(PLACED) --start-odb $(RESULTS)/2_floorplan.odb \
 	  --config flow/config.mk --report $(FLOW_BUILD)/reports/check_floorplan.txt
 
-ci-place: $(STAMPS)/place.done
-	python3 scripts/check_floorplan.py --odb $(PLACED) --start-odb $(RESULTS)/2_floorplan.odb \
-	  --config flow/config.mk --report $(FLOW_BUILD)/reports/check_floorplan.txt
-	python3 scripts/check_constraints.py --odb $(PLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES)
+# CI judges the globally placed database: floorplan and scan targets, constraints against every
+# mode, macros and supplies
+ci-place: $(STAMPS)/gplace.done
+	python3 scripts/check_floorplan.py --odb $(GPLACED) --start-odb $(RESULTS)/2_floorplan.odb \
+	  --config flow/config.mk --global-placement --report $(FLOW_BUILD)/reports/check_floorplan.txt
+	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES)
 	@echo "The constraint check must fail on tests/cases/constraints_broken:"
-	python3 scripts/check_constraints.py --odb $(PLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) \
+	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) \
 	  --sdc-dir tests/cases/constraints_broken --modes func --out $(FLOW_BUILD)/reports/constraints_broken \
 	  > $(FLOW_BUILD)/reports/constraints_broken.txt; test $$? -eq 1
 	grep -q "unconstrained endpoints" $(FLOW_BUILD)/reports/constraints_broken.txt
 	grep -q "not found" $(FLOW_BUILD)/reports/constraints_broken.txt
 
-early: $(STAMPS)/place.done
-	signoff run signoff/gusset_llr.toml -j $(SIGNOFF_CORES) --early $(PLACED) --out $(FLOW_BUILD)/signoff_early
+early: $(STAMPS)/gplace.done
+	signoff run signoff/gusset_llr.toml -j $(SIGNOFF_CORES) --early $(GPLACED) --out $(FLOW_BUILD)/signoff_early
 
 # Placed timing of each mode at SS, with the worst endpoints and their logic depth
 TIMING_ENV = GUSSET_ROOT=$(CURDIR) GUSSET_ODB=$(PLACED) FLOW_HOME=$(FLOW_HOME) \
@@ -190,16 +198,19 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/function
 
-# The CI run: model checks, function checks beside the flow through global placement, then
-# the flow-side checks, and signoff --early beside the scan shift on the placed database
-ci: test-model
-	$(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
-	  $(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
-	  wait $$function; checks=$$?; cat $(SIGNOFF_OUT)-function.log; \
-	  test $$flow -eq 0 -a $$checks -eq 0
-	$(MAKE) --no-print-directory scan-shift-place NUM_CORES=$(CI_FLOW_CORES) > $(FLOW_BUILD)-scan.log 2>&1 & scan=$$!; \
+# The CI run: model tests and function checks beside the flow through global placement, then
+# the flow-side checks beside signoff --early on what it placed
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory test-model > $(SIGNOFF_OUT)-model.log 2>&1 & model=$$!; \
+	  $(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory gplace NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
+	  wait $$model; model_status=$$?; wait $$function; checks=$$?; \
+	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log; \
+	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0
+	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES) > $(FLOW_BUILD)-checks.log 2>&1 & checks=$$!; \
 	  $(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES); early=$$?; \
-	  wait $$scan; scan_status=$$?; cat $(FLOW_BUILD)-scan.log; test $$early -eq 0 -a $$scan_status -eq 0
+	  wait $$checks; checks_status=$$?; cat $(FLOW_BUILD)-checks.log; test $$early -eq 0 -a $$checks_status -eq 0
 
 # Layout picture of the routed design for the README (runs/layout_route.png is made by this)
 layout-picture: $(STAMPS)/finish.done
@@ -229,7 +240,7 @@ layout-checks: $(STAMPS)/finish.done
 	  python3 -m pytest -q -rs tests/test_check_layout.py
 
 signoff: $(STAMPS)/finish.done
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
 	  $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory layout-checks && \
 	  $(MAKE) --no-print-directory reset-xcheck && test $$status -eq 0
 

@@ -24,13 +24,16 @@ export POST_FLOORPLAN_TCL = $(GUSSET_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(GUSSET_ROOT)/flow/pdn.tcl
 
 # Bumps (um from the die origin): each rail on a 40 um grid, VSS 20 um off VDD in x and y,
-# 16 um pads over the M9 straps. M9 pitch divides the bump grid.
+# 16 um pads over the M9 straps. M9 pitch divides the bump grid. M8 and M9 at 4 um, each net's
+# strap 1.6 um wide (2 um is the layer's maximum), halve the drop at the SRAM rows against 8 um
+# (IR study of route-1's placed database in the run records).
 export GUSSET_BUMP_PITCH = 40.0
 export GUSSET_BUMP_VDD = 20.0 20.0
 export GUSSET_BUMP_VSS = 0.0 0.0
 export GUSSET_BUMP_PAD = 16.0
-export GUSSET_M9_PITCH = 8.0
-export GUSSET_M8_PITCH = 8.0
+export GUSSET_M9_PITCH = 4.0
+export GUSSET_M8_PITCH = 4.0
+export GUSSET_TOP_WIDTH = 1.6
 
 # Placement
 export PLACE_DENSITY = 0.64

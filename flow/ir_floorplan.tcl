@@ -29,9 +29,16 @@ estimate_parasitics -placement
 
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+# SRAM power by master in W. The default is the workload's figure of each SRAM view at SS in
+# route-1's sign-off power check (typical-only views), in place of the plan's 4 mW.
+set sram_power {fakeregfile_64x64 0.00571 fakeregfile_128x64 0.00571 fakeram_256x64 0.00292}
+if {[info exists ::env(GUSSET_IR_SRAM_POWER)]} { set sram_power $::env(GUSSET_IR_SRAM_POWER) }
 if {$::env(GUSSET_IR_LOAD) eq "full"} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power 0.004 }
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $sram_power $master]
+        }
     }
 }
 

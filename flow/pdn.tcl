@@ -30,11 +30,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {2.7 - 0.544}] -pitch 5.4 -offset 1.0
 
-# Top mesh. M9 carries the bumps, so its pitch divides their 40 um grid. At 8 um each pad
-# covers two straps of its net; M8 at 8 um spreads the current across the histogram rows.
+# Top mesh. M9 carries the bumps, so its pitch divides their 40 um grid, and each pad covers
+# four straps of its net. M8 at the same pitch spreads the current along the SRAM rows.
 set m9_pitch $::env(GUSSET_M9_PITCH)
 set m8_pitch $::env(GUSSET_M8_PITCH)
-set top_width 1.6
+set top_width $::env(GUSSET_TOP_WIDTH)
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$m8_pitch / 2.0 - $top_width}] \
     -pitch $m8_pitch -offset [pair_offset $bump_vdd_y $core_y $m8_pitch]
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$m9_pitch / 2.0 - $top_width}] \

@@ -7,6 +7,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_chains $::env(GUSSET_SCAN_CHAINS)
 set max_length 800
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set drive_master [$db findMaster BUFx4_ASAP7_75t_L]
 
 # Scan enable: the net behind scan_en's port buffer, which already feeds the clock gates
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -146,8 +147,21 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $scan_out connect $out_net
     set buffer [port_buffer $block $buffer_master $scan_out "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
+
+    # The last flop's QN also drives its own logic, and its chain may end 100 um from the pin,
+    # so a driver beside the flop takes the long wire. On the flop's net it stays one short
+    # load, and repair can split the wire behind it like any other net (route-1 left 326 ps of
+    # slew on chain 1's port buffer, driven straight from its flop).
+    set last [lindex $flops end]
+    set driver [odb::dbInst_create $block $drive_master "scan_out_drive_$chain"]
+    lassign [centre $last] last_x last_y
+    $driver setLocation $last_x $last_y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $previous
+    set wire [odb::dbNet_create $block "scan_out_wire_$chain"]
+    [$driver findITerm Y] connect $wire
+    [$buffer findITerm A] connect $wire
 
     set clock [expr {$chain < $core_chains ? "clk_core" : "clk_ring"}]
     puts $report "chain $chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"

@@ -31,3 +31,4 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 964.5
+export SYNTH_CANONICALIZE_TCL = $(GUSSET_ROOT)/flow/synth_canonicalize.tcl

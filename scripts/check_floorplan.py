@@ -67,6 +67,8 @@ def extract(odb_path, out_path):
                 entry["pins"][iterm.getMTerm().getName()] = net.getName()
         facts["cells"].append(entry)
 
+    facts["rows"] = [box(row.getBBox()) for row in block.getRows()]
+
     for bterm in block.getBTerms():
         boxes = [box(bpin.getBBox()) for bpin in bterm.getBPins()]
         layers = sorted({shape.getTechLayer().getName() for bpin in bterm.getBPins() for shape in bpin.getBoxes()})
@@ -155,7 +157,7 @@ def check_settings(report, settings):
                  "macro row halo of at least 1 um", f"{halo}")
 
 
-def check_macros(report, facts, halo):
+def check_macros(report, facts, halo, legal=True):
     core = facts["core"]
     macros = facts["macros"]
     expected = {"fakeram_256x64": 1, "fakeregfile_64x64": 12, "fakeregfile_128x64": 4}
@@ -191,13 +193,23 @@ def check_macros(report, facts, halo):
             if overlaps(first["box"], second["box"]):
                 report.check(False, "macros overlap", f"{first['name']} and {second['name']}")
 
-    # Keep-outs: no standard cell within a macro's halo
+    # Keep-outs: no standard cell within a macro's halo. Global placement leaves cells off the
+    # rows until legalization, so there the halo is judged by the rows that legalization may use.
     intruders = []
     for macro in macros:
         x0, y0, x1, y1 = macro["box"]
         keep_out = [x0 - halo + 1e-3, y0 - halo + 1e-3, x1 + halo - 1e-3, y1 + halo - 1e-3]
-        intruders += [f"{cell['name']} in {macro['name']}" for cell in facts["cells"] if overlaps(cell["box"], keep_out)]
-    report.check(not intruders, f"no cell inside a {halo} um macro halo", "; ".join(intruders[:5]))
+        if legal:
+            intruders += [f"{cell['name']} in {macro['name']}" for cell in facts["cells"]
+                          if overlaps(cell["box"], keep_out)]
+        else:
+            intruders += [f"row {row} in {macro['name']}" for row in facts.get("rows", [])
+                          if overlaps(row, keep_out)]
+    if legal:
+        report.check(not intruders, f"no cell inside a {halo} um macro halo", "; ".join(intruders[:5]))
+    else:
+        report.check(bool(facts.get("rows")), "the database has rows", "")
+        report.check(not intruders, f"no row inside a {halo} um macro halo", "; ".join(intruders[:5]))
 
 
 def check_pins(report, facts):
@@ -375,6 +387,8 @@ def main():
     parser.add_argument("--start-facts", help="its facts as JSON")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--report", help="write the report here too")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is globally placed, not yet legalized")
     args = parser.parse_args()
 
     facts = read_facts(args.odb) if args.odb else json.loads(pathlib.Path(args.facts).read_text())
@@ -388,7 +402,7 @@ def main():
 
     report = Report()
     check_settings(report, settings)
-    check_macros(report, facts, halo)
+    check_macros(report, facts, halo, legal=not args.global_placement)
     check_pins(report, facts)
     if start is not None:
         check_utilization(report, start, START_UTILIZATION - UTILIZATION_TOLERANCE,

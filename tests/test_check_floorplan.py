@@ -37,3 +37,15 @@ def test_broken_floorplan_fails():
     ]
     missing = [what for what in expected if not any(line.startswith(f"FAIL  {what}") for line in failed)]
     assert not missing, "not reported: " + ", ".join(missing)
+
+
+def test_broken_rows_fail_at_global_placement():
+    run = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+                          "--facts", str(CASES / "floorplan_broken.json"),
+                          "--start-facts", str(CASES / "floorplan_broken_start.json"),
+                          "--config", str(CASES / "floorplan_broken.mk"), "--global-placement"],
+                         capture_output=True, text=True)
+    assert run.returncode == 1, run.stdout + run.stderr
+    assert any(line.startswith("FAIL  no row inside a 0.5 um macro halo: row [1.08, 94.0")
+               for line in run.stdout.splitlines()), run.stdout
+    assert not any("no cell inside" in line for line in run.stdout.splitlines()), run.stdout
