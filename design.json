@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=bist",
       "+test=ring",
-      "+test=config_reset"
+      "+test=config_reset",
+      "+test=cell_fault +fault_macro=5 +fault_addr=41 +fault_aggressor=40 +fault_bit=37"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1598,6 +1598,9 @@ module gusset_llr_tb;
     end
   endtask
 
+  // Index of the macro whose model carries a cell fault (+fault_macro), else -1
+  int fault_macro = -1;
+
   // One BIST run, with probes of what the core must refuse or hold meanwhile
   task automatic perform_bist_run(bit inject, logic [4:0] index, bit probes);
     logic [15:0] ignored_before;
@@ -1639,6 +1642,10 @@ module gusset_llr_tb;
     if (inject)
       check(!status_value[STATUS_PASS] && status_value[12:8] == index,
             $sformatf("%s: STATUS 0x%04h, expected a fail in macro %0d", what, status_value, index));
+    else if (fault_macro >= 0)
+      check(!status_value[STATUS_PASS] && status_value[12:8] == 5'(fault_macro),
+            $sformatf("%s: STATUS 0x%04h, expected a fail in macro %0d from its cell fault", what,
+                      status_value, fault_macro));
     else
       check(status_value[STATUS_PASS], $sformatf("%s: STATUS 0x%04h, expected a pass", what, status_value));
     perform_wait_ready(200);
@@ -1700,6 +1707,20 @@ module gusset_llr_tb;
           && !status_value[STATUS_REFUSED] && !status_value[STATUS_BUSY],
           $sformatf("STATUS 0x%04h after traffic, expected the last BIST result (fail in macro 16)",
                     status_value));
+  endtask
+
+  // BIST against the cell fault of one macro model, which only the full march order finds
+  task automatic run_cell_fault();
+    int victim;
+    int aggressor;
+    power_up(1'b0);
+    if (!$value$plusargs("fault_addr=%d", victim) || !$value$plusargs("fault_aggressor=%d", aggressor)
+        || fault_macro < 0 || fault_macro > 16 || victim <= aggressor) begin
+      fail("run cell_fault needs +fault_macro=0 to 16 and +fault_addr above +fault_aggressor");
+      return;
+    end
+    wait_core_ready(1000);
+    bist_run(1'b0, 5'd0, 1'b0);
   endtask
 
   // Reads of all 256 addresses back to back
@@ -2028,6 +2049,8 @@ module gusset_llr_tb;
     reset_shadow();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    if (!$value$plusargs("fault_macro=%d", fault_macro))
+      fault_macro = -1;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
     $display("run %s, clk_core period %0.4f ns", test_name, core_period);
@@ -2040,6 +2063,7 @@ module gusset_llr_tb;
       "bist": run_bist();
       "ring": run_ring();
       "config_reset": run_config_reset();
+      "cell_fault": run_cell_fault();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_bench();
