@@ -367,3 +367,26 @@ LLRs
 ----
 
 Each LLR is ``sat6(((2y - offset[p]) * scale[p] + 512) >>> 10)``, where y is the equalized symbol, p the pattern bit of the symbol before it and ``offset`` and ``scale`` the burst's calibration. The plan gives the arithmetic bit by bit. The first symbol of a burst's first word takes as p the pattern bit of the burst's last preamble symbol.
+
+Test
+----
+
+The testbench's SRAM models can carry one cell fault, so that a BIST run can be checked against a fault that the injection of ``BIST_CMD[4]`` does not model. The injected fault inverts bit 0 of every written word, and any read after a write finds it. The cell fault is a coupling fault: a write that takes bit B of the aggressor word from 1 to 0 also sets bit B of the victim word to 1. With the victim above the aggressor, March C- finds it only in its last element, the final read pass. In the descending element (r1, w0) the victim has already been written 0 when the aggressor falls, and no later read before the final pass visits it. A collar that reads in the write cycles instead of the read cycles, or a controller that drops the last element, therefore reports a pass.
+
+A model arms the fault only when ``+fault_macro`` gives its own index, and the other three plusargs default to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+fault_macro=N``
+     - BIST index of the faulty macro, 0 to 16 as in ``STATUS[12:8]``
+   * - ``+fault_addr=A``
+     - Victim word
+   * - ``+fault_aggressor=A``
+     - Aggressor word, below the victim
+   * - ``+fault_bit=B``
+     - Bit of both words, 0 to 63
+
+The bench run ``test=cell_fault +fault_macro=5 +fault_addr=41 +fault_aggressor=40 +fault_bit=37`` puts the fault in the histogram of lane 4. It powers up, starts one BIST without injection and expects ``STATUS[3]`` set, ``STATUS[4]`` clear and 5 in ``STATUS[12:8]``, and then the core ready again. The run has no traffic, because the fault would also change that lane's histogram counts.
