@@ -42,6 +42,8 @@ The mutant bar is met with no margin, so we read every survivor:
 * ``burst_seq.sv:382`` (control), the reset of ``wb_req`` lost. It differs only when a core reset arrives in the single cycle of a write-back request, which no run times exactly.
 * ``est.sv:165`` (control), the combine phase inverted. The combined value is reloaded in every other phase from operands that no longer change, so the result is the same.
 
+Since then the draw has moved to 25 of 30 caught, and the collar survivor is caught by a bench run with a coupling fault in the lane 4 model, for 26 of 30. The buffer, seed-clear and coefficient store survivors remain. runs/mutants_2.rst gives that run and what was tried for each.
+
 Planted fault
 -------------
 

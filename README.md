@@ -14,12 +14,12 @@ Function figures come from `make function-checks` at commit c4a21bf (the frozen 
 |---|---|---|---|
 | LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` |
 | Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
-| Bench runs on RTL | all pass | 11 of 11 | signoff bench |
+| Bench runs on RTL | all pass | 12 of 12 | signoff bench, runs/mutants_2.rst |
 | Slew, capacitance and fanout | within limits | open: one pin, scan_out_buffer_1/A at 326.6 ps against 320 ps | signoff electrical |
 | Final netlist against the RTL | matches | open: the random runs differ downstream of 949 unpaired registers; equiv and gatesim pass | signoff rtl |
 | BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn | signoff bench and gatesim |
 | Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | open: 25 of 30 (one survivor is equivalent), 18 of 20 | signoff mutants, signoff/pending |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants, runs/mutants_2.rst |
 | Standard cells (planned about 50,000) | at most 100,000 | 72,582 synthesized; 78,813 after routing, taps and fill aside | signoff size, route-1 |
 | Setup in every mode at SS with OCV | met | +3.5 ps worst, every mode at SS, TT and FF | signoff slack, route-1 |
 | Hold in every mode at SS and FF | met | +4.7 ps worst, every mode at SS, TT and FF | signoff slack, route-1 |
@@ -33,7 +33,7 @@ Function figures come from `make function-checks` at commit c4a21bf (the frozen 
 
 ## Status
 
-The frozen RTL has been taken through the whole flow to GDS once (run route-1) and through one full `signoff run`, which ended `SIGNOFF FAIL` on three checks and one open item. It is not signed off. Each miss is now listed with its figure in signoff/pending; the run has not been repeated with those rows. Met: timing in every mode at every corner, the clock checks, DRC, LVS, routing, gate simulation of every bench run on both netlists, equivalence, crossings, power, throughput and latency. Open: the static IR drop on both rails (2.52% and 2.42%), one slew miss on a scan output wire, the `rtl` check, one mutant short of the bar, and the clock tree's skew and insertion against the plan's goals. The misses and their causes are in runs/route_1.rst.
+The frozen RTL has been taken through the whole flow to GDS once (run route-1) and through one full `signoff run`, which ended `SIGNOFF FAIL` on three checks and one open item. It is not signed off. Each miss is now listed with its figure in signoff/pending; the run has not been repeated with those rows. Met: timing in every mode at every corner, the clock checks, DRC, LVS, routing, gate simulation of every bench run on both netlists, equivalence, crossings, power, throughput and latency. Open: the static IR drop on both rails (2.52% and 2.42%), one slew miss on a scan output wire, the `rtl` check, and the clock tree's skew and insertion against the plan's goals. The misses and their causes are in runs/route_1.rst. The mutant bar, one short in that run, is met since the bench gained the `cell_fault` run (runs/mutants_2.rst). That run has been simulated on the RTL only, not yet on the netlists.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
