@@ -33,7 +33,7 @@ Both figures come from ``signoff run signoff/gusset_llr.toml --only lock,design,
      - 18 of 20
      - 14
 
-The after run ended ``FAIL`` only because the pending row for ``mutants:all`` then stood over a passing item, and the row has been removed.
+The after run ended ``FAIL`` only because the pending row for ``mutants:all`` then stood over a passing item. With the row removed, the same command at 735526f passed all five checks (``SIGNOFF PARTIAL``, since ``--only`` leaves the rest out), with the same counts and 1.76 s of simulation.
 
 Collar read enable of histogram lane 4
 --------------------------------------
@@ -51,7 +51,7 @@ By hand, the same run with the fault in macros 0, 1, 11, 12, 13, 14 and 16 inste
 Held write word of the symbol buffer
 ------------------------------------
 
-``symbuf.sv:62``, bit 61 of the write word stuck at 0 in the branch that holds the word, is still a survivor. We printed every write at the buffer models' pins (a print that was not committed) in all eleven runs, on the design and on the mutant, and the written words were the same in every run. We then looked for an input that makes the buffer write a word twice or late. Payload words arrive in every payload cycle, and the specification drops a word that finds the store full, together with the rest of its burst. Neither gives a stall. We also tried configuration writes of unchanged values every 7, 23 and 41 ring cycles during the workload and contention cases (``PREAMBLE``, ``CW_LEN``, ``TRAIN`` and ``LLR_GAIN``), core resets 1, 4, 7 and 10 words into a payload, and the overflow of the contention case. Again no written word differed. We found no sequence in which a held word is written.
+``symbuf.sv:62``, bit 61 of the write word stuck at 0 in the branch that holds the word, is still a survivor. We printed every write at the buffer models' pins (a print that was not committed) in all eleven runs of the earlier bench, on the design and on the mutant, and the written words were the same in every run. We then looked for an input that makes the buffer write a word twice or late. Payload words arrive in every payload cycle, and the specification drops a word that finds the store full, together with the rest of its burst. Neither gives a stall. We also tried configuration writes of unchanged values every 7, 23 and 41 ring cycles during the workload and contention cases (``PREAMBLE``, ``CW_LEN``, ``TRAIN`` and ``LLR_GAIN``), core resets 1, 4, 7 and 10 words into a payload, and the overflow of the contention case. Again no written word differed. We found no sequence in which a held word is written.
 
 Seed-clear flag of the burst sequencer
 --------------------------------------
