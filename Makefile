@@ -114,7 +114,7 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
-.PHONY: synth floorplan gplace place ci-place early ir-floorplan timing-place check-floorplan FORCE
+.PHONY: synth floorplan gplace place ci-place early ir-floorplan timing-place check-floorplan exceptions-report FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -134,9 +134,9 @@ check-floorplan: $(STAMPS)/place.done
 ci-place: $(STAMPS)/gplace.done
 	python3 scripts/check_floorplan.py --odb $(GPLACED) --start-odb $(RESULTS)/2_floorplan.odb \
 	  --config flow/config.mk --global-placement --report $(FLOW_BUILD)/reports/check_floorplan.txt
-	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES)
+	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) --global-placement
 	@echo "The constraint check must fail on tests/cases/constraints_broken:"
-	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) \
+	python3 scripts/check_constraints.py --odb $(GPLACED) --build $(FLOW_BUILD) --threads $(NUM_CORES) --global-placement \
 	  --sdc-dir tests/cases/constraints_broken --modes func --out $(FLOW_BUILD)/reports/constraints_broken \
 	  > $(FLOW_BUILD)/reports/constraints_broken.txt; test $$? -eq 1
 	grep -q "unconstrained endpoints" $(FLOW_BUILD)/reports/constraints_broken.txt
@@ -156,6 +156,16 @@ timing-place: $(STAMPS)/place.done
 	    openroad -threads $(NUM_CORES) -exit -no_init -log $(FLOW_BUILD)/reports/timing_$$mode.log \
 	    flow/report_timing.tcl > /dev/null || exit 1; \
 	  grep -E "^worst slack|^tns" $(FLOW_BUILD)/reports/timing_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+
+# Endpoints under each timing exception, by mode, on the final database
+exceptions-report: $(STAMPS)/finish.done
+	mkdir -p $(FLOW_BUILD)/reports
+	for mode in func shift mbist; do \
+	  $(TIMING_ENV) GUSSET_ODB=$(FINAL) GUSSET_MODE=$$mode GUSSET_OUT=$(FLOW_BUILD)/reports/exceptions_$$mode.tsv \
+	    openroad -threads $(NUM_CORES) -exit -no_init -log $(FLOW_BUILD)/reports/exceptions_$$mode.log \
+	    flow/report_exceptions.tcl > /dev/null || exit 1; \
+	  cat $(FLOW_BUILD)/reports/exceptions_$$mode.tsv; \
 	done
 
 # Static IR drop of the placed floorplan, fed at the bump pads: logic at OpenSTA's default

@@ -37,6 +37,9 @@ foreach line [split $findings "\n"] {{
 puts "CHECK_SETUP_END"
 
 if {{$::env(GUSSET_GRID_CHECK)}} {{
+    # A globally placed database has its cells off the rows, where no rail reaches them, so it
+    # is legalized in the session (and not written) before the grid is judged
+    if {{$::env(GUSSET_LEGALIZE)}} {{ detailed_placement }}
     foreach net {{VDD VSS}} {{
         if {{[catch {{check_power_grid -net $net}} message]}} {{ puts "SUPPLY_FAULT $net: $message" }}
     }}
@@ -88,6 +91,8 @@ def main():
     parser.add_argument("--sdc-dir", default="constraints", help="folder with MODE.sdc")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--out", help="folder for the sessions and logs")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is globally placed: legalize it in the session before the grid check")
     args = parser.parse_args()
 
     libs = library_files(args.flow_home, args.build)
@@ -100,7 +105,8 @@ def main():
         script = out / f"{mode}.tcl"
         script.write_text(SESSION.format(libs=" ".join(libs), odb=pathlib.Path(args.odb).resolve(),
                                          sdc=(pathlib.Path(args.sdc_dir) / f"{mode}.sdc").resolve()))
-        env = dict(os.environ, FLOW_HOME=args.flow_home, GUSSET_GRID_CHECK="1" if mode == args.modes[0] else "0")
+        env = dict(os.environ, FLOW_HOME=args.flow_home, GUSSET_GRID_CHECK="1" if mode == args.modes[0] else "0",
+                   GUSSET_LEGALIZE="1" if args.global_placement else "0")
         log = open(out / f"{mode}.log", "w")
         sessions[mode] = (subprocess.Popen(["openroad", "-no_init", "-exit", "-threads", threads, str(script)],
                                            stdout=log, stderr=subprocess.STDOUT, env=env), log)
