@@ -265,7 +265,9 @@ After freeze an RTL change needs a reason from a report, a review finding or a f
 Power grid
 ----------
 
-M1 and M2 carry the followpin rails, M5 and M6 straps at a 2.7 um pitch and M7 straps at 5.4 um, and M8 and M9 form the top mesh at 8 um. Signals stay on M2 to M7. The chip feeds each rail at bumps on a 40 um grid, VDD and VSS offset by 20 um, each bump landing on the M9 straps under a 16 um pad, and the points where those straps pass under the pad are the supply sources. An IR run on the placed floorplan, with each SRAM at 4 mW, showed that the drop sits in the via stacks from the rails to M5, so the M5 and M6 pitch, not the top mesh, was halved.
+M1 and M2 carry the followpin rails, M5 and M6 straps at a 2.7 um pitch and M7 straps at 5.4 um, and M8 and M9 form the top mesh with one 1.6 um strap of each net every 4 um. Signals stay on M2 to M7. The chip feeds each rail at bumps on a 40 um grid, VDD and VSS offset by 20 um, each bump landing on the M9 straps under a 16 um pad (four straps of its net), and the points where those straps pass under the pad are the supply sources. Each SRAM has its own M5 straps at 1.08 um across its M4 rails, tied to the core's M6.
+
+The first IR run on the placed floorplan, with each SRAM at 4 mW, showed that the drop then sat in the via stacks from the rails to M5, so the M5 and M6 pitch was halved. Route-1's sign-off then put the workload's SRAMs at 5.7 mW each and found its worst drop at the SRAMs farthest from their rail's bumps, 2.52% on VDD and 2.42% on VSS. Calibrated against that figure, the floorplan study predicted 1.3% and 1.0% with the top mesh at 4 um instead of 8 um, which is what was built (run record IR study 2). M8 takes at most 2 um straps, so halving the pitch was the only way to double the top metal.
 
 Clock tree
 ----------
@@ -279,4 +281,4 @@ After the tree the constraints are read again, so the port budgets count from th
 Test
 ----
 
-Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks and hold at most 800 flops: 15 chains of 543 to 545 core flops and one of 459 ring flops. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
+Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks and hold at most 800 flops: 15 core chains and one ring chain of 459 flops. Each chain's last flop drives a BUFx4 placed beside it, which drives the wire to the port buffer at the north pin, so the flop's own net stays short wherever the chain ends. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
