@@ -1,30 +1,34 @@
-# After the tree: SRAM clock pins on leaf buffers of their own, ahead of the flops, then the
-# constraints again for the port budgets, and timing repair at both corners
+# After the tree: clock gates and SRAM clock pins hung on the ungated tree, then the constraints
+# again for the port budgets, and timing repair at both corners
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
 set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
 
-# An SRAM clock must arrive 40 to 100 ps ahead of the mean flop arrival. The 40 ps cover the
-# SRAM's 50 ps input hold at FF; up to 100 ps the write inputs keep ample setup, since each is
-# a register and a collar mux.
-set lead_min 40.0
-set lead_max 100.0
-set reach_um 80.0
+# Tap search. A tap is any pin on a net of the ungated tree, and a hook-up wire is estimated at
+# 0.3 ps/um on M5. Hook scripts are sourced inside a procedure, so the procedures below read
+# these as globals.
+set ::reach_um 80.0
+set ::wire_ps_per_um 0.3
 
-# A leaf's delay from its tap: the buffer into two SRAM clock pins (25 fF each) and the wire
+# SRAM leads. The first leaf of each SRAM aims at 40 ps ahead of the mean flop. The lead is then
+# set from that SRAM's own slacks: early enough for its worst input to keep the repair's hold
+# margin and 5 ps more at FF, but never so early that its inputs, or late enough that its
+# outputs, keep less than 50 ps of setup at SS. The 50 ps are left for routing.
+set lead_start 40.0
+set hold_goal [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+set setup_reserve 50.0
+
+# A leaf's first delay estimate from its tap: the buffer into two SRAM clock pins (25 fF each)
 set leaf_delay 35.0
-set wire_ps_per_um 0.3
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Rise arrival at SS, midway between early and late
-proc rise_arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    return [expr {($early + $late) / 2.0}]
-}
+# Arrivals with both corners loaded: the late rise is the slow corner's, the early rise the fast one's
+proc slow_arrival {pin} { return [get_property $pin arrival_max_rise] }
+proc fast_arrival {pin} { return [get_property $pin arrival_min_rise] }
 
 # Clock nets reached from a net through tree buffers only
 proc tree_nets {net} {
@@ -46,20 +50,25 @@ proc tree_nets {net} {
     return $found
 }
 
-# Flops' clock pins below each SRAM's original clock net, for its target arrival
+# Register clock pins on the given nets
 proc flop_clock_pins {nets} {
     set pins {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
-            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins "[$inst getName]/CLK"
-            }
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [string match ICG* $master] || [string match BUF* $master]} continue
+            lappend pins [get_pins "[$inst getName]/CLK"]
         }
     }
     return $pins
+}
+
+proc mean_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [${corner}_arrival $pin]}] }
+    return [expr {$total / [llength $pins]}]
 }
 
 proc pin_location {iterm} {
@@ -67,117 +76,212 @@ proc pin_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAMs by their original clock net, with the mean arrival of the flops and the tap points of
-# the tree below it
-set by_macro [dict create]
-foreach entry $::gusset_macro_clocks {
-    lassign $entry inst_name pin_name net_name
-    dict lappend by_macro $inst_name [list $pin_name $net_name]
-}
-
-set mean_arrival [dict create]
-set tree [dict create]
-dict for {inst_name pins} $by_macro {
-    set net_name [lindex $pins 0 1]
-    if {[dict exists $tree $net_name]} continue
-    set source [$block findNet $net_name]
-    if {$source eq "NULL"} { utl::error FLW 940 "clock net $net_name of $inst_name is gone" }
-    set nets [tree_nets $source]
-    set flops [flop_clock_pins $nets]
-    if {![llength $flops]} { utl::error FLW 941 "no flop below $net_name for $inst_name" }
-    set total 0.0
-    foreach pin $flops { set total [expr {$total + [rise_arrival [get_pins $pin]]}] }
-    dict set mean_arrival $net_name [expr {$total / [llength $flops]}]
-
-    # Every pin on a tree net is a tap
+proc tree_taps {nets} {
     set taps {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {$pin eq ""} continue
-            lappend taps [list $net [pin_location $iterm] [rise_arrival $pin]]
+            lappend taps [list $net [pin_location $iterm] [slow_arrival $pin]]
         }
     }
-    dict set tree $net_name $taps
+    return $taps
 }
 
-# The tap that puts the SRAM's clock nearest the middle of its window
-proc pick_tap {taps pin_x pin_y target delay per_um reach dbu} {
+# The tap whose arrival, with the load's own delay and the hook-up wire, comes nearest the target
+proc pick_tap {taps pin_x pin_y target delay} {
     set best ""
     set best_error 1e9
     foreach tap $taps {
         lassign $tap net location arrival
         lassign $location x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $reach} continue
-        set error [expr {abs($arrival + $delay + $per_um * $distance - $target)}]
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+        if {$distance > $::reach_um} continue
+        set error [expr {abs($arrival + $delay + $::wire_ps_per_um * $distance - $target)}]
         if {$error < $best_error} { set best [list $net $arrival $distance]; set best_error $error }
     }
     return $best
 }
 
-proc sram_arrival {inst_name pins} {
-    return [rise_arrival [get_pins "$inst_name/[lindex $pins 0 0]"]]
+# Ungated tree
+set port_net [[$block findBTerm clk_core] getNet]
+set root_net [$block findNet clk_core_root]
+if {$root_net eq "NULL"} { utl::error FLW 940 "clk_core_root is gone" }
+set ungated_nets [tree_nets $root_net]
+set ungated_flops [flop_clock_pins $ungated_nets]
+
+# Clock gates. Each gate starts on the root net, where its subtree delay is read, and then goes
+# straight onto the tap that brings its flops to the mean of the ungated ones.
+set ::gates [dict create]
+foreach name $::gusset_clock_gates {
+    set inst [$block findInst $name]
+    set flops [flop_clock_pins [tree_nets [[$inst findITerm GCLK] getNet]]]
+    if {![llength $flops]} { utl::error FLW 941 "no flop below clock gate $name" }
+    [$inst findITerm CLK] connect $root_net
+    dict set ::gates $name [list $flops $root_net]
+}
+estimate_parasitics -placement
+
+# Rounds of correction for a gate more than 5 ps off, with its subtree delay as now seen
+proc balance_gates {ungated_nets ungated_flops rounds} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set ungated_mean [mean_arrival $ungated_flops slow]
+        set taps [tree_taps $ungated_nets]
+        set changed 0
+        dict for {name entry} $::gates {
+            lassign $entry flops net
+            set gate_mean [mean_arrival $flops slow]
+            if {abs($gate_mean - $ungated_mean) <= 5.0} continue
+            set clock_pin [[$block findInst $name] findITerm CLK]
+            set subtree [expr {$gate_mean - [slow_arrival [get_pins $name/CLK]]}]
+            lassign [pin_location $clock_pin] pin_x pin_y
+            set better [pick_tap $taps $pin_x $pin_y [expr {$ungated_mean - $subtree}] 0.0]
+            if {$better eq ""} { utl::error FLW 942 "no tree net within $::reach_um um of clock gate $name" }
+            if {[lindex $better 0] eq $net} continue
+            $clock_pin disconnect
+            $clock_pin connect [lindex $better 0]
+            dict set ::gates $name [list $flops [lindex $better 0]]
+            incr changed
+        }
+        if {!$changed} break
+        estimate_parasitics -placement
+    }
+}
+balance_gates $ungated_nets $ungated_flops 3
+
+set all_flops $ungated_flops
+dict for {name entry} $::gates { lappend all_flops {*}[lindex $entry 0] }
+set slow_mean [mean_arrival $all_flops slow]
+
+# SRAM clock pins. Every one was on the clk_core port net, and the SRAMs are timed against
+# every clk_core flop, gated or not.
+set ::by_macro [dict create]
+foreach entry $::gusset_macro_clocks {
+    lassign $entry inst_name pin_name net_name
+    if {$net_name ne [$port_net getName]} { utl::error FLW 945 "$inst_name $pin_name was on $net_name, not on clk_core" }
+    dict lappend ::by_macro $inst_name $pin_name
 }
 
+proc sram_arrival {inst_name corner} {
+    return [${corner}_arrival [get_pins "$inst_name/[lindex [dict get $::by_macro $inst_name] 0]"]]
+}
+
+# Worst setup and hold slack over an SRAM's inputs and over its outputs
+proc sram_slacks {inst_name} {
+    set clock_pins [dict get $::by_macro $inst_name]
+    set worst [dict create in_setup 1e9 in_hold 1e9 out_setup 1e9 out_hold 1e9]
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        if {[get_property $pin lib_pin_name] in $clock_pins} continue
+        set side [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+        foreach {kind property} {setup slack_max hold slack_min} {
+            set slack [get_property $pin $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            if {$slack < [dict get $worst ${side}_$kind]} { dict set worst ${side}_$kind $slack }
+        }
+    }
+    return $worst
+}
+
+proc hang_leaf {leaf tap} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [lindex $tap 0]
+}
+
+set taps [tree_taps $ungated_nets]
 set leaves [dict create]
-dict for {inst_name pins} $by_macro {
+dict for {inst_name pins} $::by_macro {
     set inst [$block findInst $inst_name]
-    set net_name [lindex $pins 0 1]
-    set target [expr {[dict get $mean_arrival $net_name] - ($lead_min + $lead_max) / 2}]
-    lassign [pin_location [$inst findITerm [lindex $pins 0 0]]] pin_x pin_y
-    set tap [pick_tap [dict get $tree $net_name] $pin_x $pin_y $target $leaf_delay $wire_ps_per_um $reach_um $dbu]
-    if {$tap eq ""} { utl::error FLW 942 "no tree net within $reach_um um of $inst_name" }
+    set target [expr {$slow_mean - $lead_start}]
+    lassign [pin_location [$inst findITerm [lindex $pins 0]]] pin_x pin_y
+    set tap [pick_tap $taps $pin_x $pin_y $target $leaf_delay]
+    if {$tap eq ""} { utl::error FLW 946 "no tree net within $::reach_um um of $inst_name" }
 
     set leaf [odb::dbInst_create $block $leaf_master "${inst_name}_clock_leaf"]
-    $leaf setLocation [expr {$pin_x - round(3.0 * $dbu)}] $pin_y
+    $leaf setLocation [expr {$pin_x - round(3.0 * $::dbu)}] $pin_y
     $leaf setPlacementStatus PLACED
     set leaf_net [odb::dbNet_create $block "${inst_name}_clock"]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect [lindex $tap 0]
     [$leaf findITerm Y] connect $leaf_net
-    foreach pin $pins { [$inst findITerm [lindex $pin 0]] connect $leaf_net }
+    foreach pin $pins { [$inst findITerm $pin] connect $leaf_net }
     dict set leaves $inst_name [list $leaf $tap $target $pin_x $pin_y]
 }
 estimate_parasitics -placement
 
-# Two rounds of correction for an SRAM outside its window, with the delay that its own leaf
-# showed from its tap
-set moved 0
-for {set round 0} {$round < 2} {incr round} {
+# Each SRAM's lead from its own slacks. A picosecond earlier at SS is about fast/slow of a
+# picosecond at FF, with that ratio taken from the mean flop arrivals.
+set slow_mean [mean_arrival $all_flops slow]
+set fast_mean [mean_arrival $all_flops fast]
+set ratio [expr {$fast_mean / $slow_mean}]
+set first_slacks [dict create]
+dict for {inst_name leaf_entry} $leaves {
+    lassign $leaf_entry leaf tap target pin_x pin_y
+    set slacks [sram_slacks $inst_name]
+    dict set first_slacks $inst_name $slacks
+    set earlier [expr {($hold_goal - [dict get $slacks in_hold]) / $ratio}]
+    set earlier [expr {min($earlier, [dict get $slacks in_setup] - $setup_reserve)}]
+    set earlier [expr {min($earlier, ([dict get $slacks out_hold] - $hold_goal) / $ratio)}]
+    set earlier [expr {max($earlier, $setup_reserve - [dict get $slacks out_setup])}]
+    set target [expr {[sram_arrival $inst_name slow] - $earlier}]
+    dict set leaves $inst_name [list $leaf $tap $target $pin_x $pin_y]
+}
+
+# Move each leaf to the tap for its target, with the delay that the leaf showed from its tap,
+# and correct once more
+for {set round 0} {$round < 3} {incr round} {
+    set taps [tree_taps $ungated_nets]
     set changed 0
     dict for {inst_name leaf_entry} $leaves {
         lassign $leaf_entry leaf tap target pin_x pin_y
-        set pins [dict get $by_macro $inst_name]
-        set lead [expr {[dict get $mean_arrival [lindex $pins 0 1]] - [sram_arrival $inst_name $pins]}]
-        if {$lead >= $lead_min && $lead <= $lead_max} continue
-        lassign $tap net tap_arrival distance
-        set delay [expr {[sram_arrival $inst_name $pins] - $tap_arrival - $wire_ps_per_um * $distance}]
-        set better [pick_tap [dict get $tree [lindex $pins 0 1]] $pin_x $pin_y $target $delay $wire_ps_per_um $reach_um $dbu]
-        if {$better eq "" || [lindex $better 0] eq $net} continue
-        [$leaf findITerm A] disconnect
-        [$leaf findITerm A] connect [lindex $better 0]
+        set seen [sram_arrival $inst_name slow]
+        if {abs($seen - $target) <= 5.0} continue
+        set delay [expr {$seen - [slow_arrival [get_pins "[$leaf getName]/A"]]}]
+        set better [pick_tap $taps $pin_x $pin_y $target $delay]
+        if {$better eq "" || [lindex $better 0] eq [lindex $tap 0]} continue
+        hang_leaf $leaf $better
         dict set leaves $inst_name [list $leaf $better $target $pin_x $pin_y]
         incr changed
     }
     if {!$changed} break
-    incr moved $changed
     estimate_parasitics -placement
 }
 
-set report [open $::env(REPORTS_DIR)/sram_clocks.txt w]
-puts $report [format "%-34s %-40s %8s %8s %8s" sram "tree net" flops sram lead]
-set outside 0
-dict for {inst_name leaf_entry} $leaves {
-    set pins [dict get $by_macro $inst_name]
-    set mean [dict get $mean_arrival [lindex $pins 0 1]]
-    set seen [sram_arrival $inst_name $pins]
-    set lead [expr {$mean - $seen}]
-    if {$lead < $lead_min || $lead > $lead_max} { incr outside }
-    puts $report [format "%-34s %-40s %8.1f %8.1f %8.1f" $inst_name [[lindex $leaf_entry 1 0] getName] $mean $seen $lead]
+# The leaves load the tree, so the gates are checked once more
+balance_gates $ungated_nets $ungated_flops 2
+
+set slow_mean [mean_arrival $all_flops slow]
+set report [open $::env(REPORTS_DIR)/clock_gates.txt w]
+puts $report [format "%-34s %-34s %6s %8s %8s %8s" group "tree net" flops subtree mean offset]
+puts $report [format "%-34s %-34s %6d %8s %8.1f %8.1f" ungated [$root_net getName] [llength $ungated_flops] "" \
+    [mean_arrival $ungated_flops slow] [expr {[mean_arrival $ungated_flops slow] - $slow_mean}]]
+dict for {name entry} $::gates {
+    lassign $entry flops net
+    set mean [mean_arrival $flops slow]
+    set subtree [expr {$mean - [slow_arrival [get_pins $name/CLK]]}]
+    puts $report [format "%-34s %-34s %6d %8.1f %8.1f %8.1f" $name [$net getName] [llength $flops] $subtree $mean \
+        [expr {$mean - $slow_mean}]]
 }
 close $report
-utl::info FLW 943 "[dict size $leaves] SRAM clock leaves placed, $moved moves in correction, $outside outside $lead_min to $lead_max ps ahead"
+utl::info FLW 944 "[dict size $::gates] clock gates hung on the ungated tree"
+
+set report [open $::env(REPORTS_DIR)/sram_clocks.txt w]
+puts $report "Mean flop arrival at SS [format %.1f $slow_mean] ps. Slacks in ps at the first leaf (40 ps lead) and now."
+puts $report [format "%-42s %-36s %6s %6s %7s %7s %7s %7s %7s %7s" sram "tree net" target lead \
+    "hold0" "setup0" "hold" "setup" "o_hold" "o_setup"]
+set leads {}
+dict for {inst_name leaf_entry} $leaves {
+    lassign $leaf_entry leaf tap target
+    set lead [expr {$slow_mean - [sram_arrival $inst_name slow]}]
+    lappend leads $lead
+    set first [dict get $first_slacks $inst_name]
+    set now [sram_slacks $inst_name]
+    puts $report [format "%-42s %-36s %6.1f %6.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $inst_name [[lindex $tap 0] getName] \
+        [expr {$slow_mean - $target}] $lead [dict get $first in_hold] [dict get $first in_setup] \
+        [dict get $now in_hold] [dict get $now in_setup] [dict get $now out_hold] [dict get $now out_setup]]
+}
+close $report
+utl::info FLW 947 "[dict size $leaves] SRAM clock leaves placed, leads [format %.1f [tcl::mathfunc::min {*}$leads]] to [format %.1f [tcl::mathfunc::max {*}$leads]] ps at SS"
 
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -3,9 +3,11 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Clock tree. Our own steps around the tree builder: the trunk from the west pin and the SRAM
-# clock pins taken off before (cts_pre.tcl), the SRAM leaves, the constraints again and timing
-# repair after (cts_post.tcl). BUFx12 in LVT, the first Vt named, gives the tree.
+# Clock tree. Our own steps around the tree builder: the trunk from the west pin, and the clock
+# gates and SRAM clock pins taken off before (cts_pre.tcl, which also names the nets to build);
+# after it, each gate hung where its flops meet the ungated ones, the SRAM leaves with leads
+# from their slacks, the constraints again and timing repair (cts_post.tcl). BUFx12 in LVT, the
+# first Vt named, gives the tree.
 export PRE_CTS_TCL = $(GUSSET_ROOT)/flow/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

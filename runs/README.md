@@ -12,3 +12,4 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | place-4 | FFE_TAPS 3, BIST start off desc_valid; new outline, new grid, port buffers at pins | detailed placement | -28.8 | -159 | +10.5 | not routed | not run | 10,069 (53.8%) | [place_4.rst](place_4.rst), [ir_floorplan.rst](ir_floorplan.rst) |
 | cts-1 | 4a1b665 (trial netlist), flow of 5641bb6 | clock tree repair, stopped | -40.7 (stalled) | -3,637 | not reached | not routed | not run | 10,386 (55%) after the tree | [cts_1.rst](cts_1.rst) |
 | route-1 | c4a21bf (frozen RTL, dividers loaded apart) | GDS, full sign-off | +3.5 (sign-off, extracted) | 0 | +4.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,737 (56%) | [route_1.rst](route_1.rst) |
+| cts-2 | c4a21bf, route-1's placed database; gates hung on the tree by arrival, SRAM leads from slack | clock tree repair | +0.3 (after the step's repair) | 0 | +9.7 | not routed | not run | 75,062 cells after the tree | [cts_2.rst](cts_2.rst) |
