@@ -2,7 +2,8 @@ cts-2: clock gates hung on the tree by arrival, SRAM leads from their slacks
 ===========================================================================
 
 cts-2 takes route-1's placed database (frozen RTL, commit c4a21bf) through the ORFS cts step
-alone, at 4 threads, with the new ``cts_pre.tcl`` and ``cts_post.tcl``. It was not routed. We
+alone (``do-cts`` with ``route.mk``, 4 threads, 13 minutes) with the new ``cts_pre.tcl`` and
+``cts_post.tcl``. It was not routed. We
 judge it against route-1's tree database, measured the same way.
 
 Cause
@@ -40,9 +41,10 @@ and grouped the flops by the clock gate above them:
      - 251.1
 
 The tree builder put the four gates on a tree of their own (``CTS-0011 Clock net "clk_core_root"
-for macros has 4 sinks``) and then balanced with 13 delay buffers (``CTS-0036``). Most of them
-went in front of the BIST controller's gate, which came out 52 ps late, while the estimator and
-the histograms stayed 40 ps early. That spread is the 107 ps of skew.
+for macros has 4 sinks``) and then balanced with 13 delay buffers (``CTS-0036``). The BIST
+controller's gate then saw its clock at 251 ps and the trainer's at 154 ps, against 82.5 ps at
+the estimator's and the histograms' gates. The BIST flops came out 52 ps late and the estimator
+and histogram flops 40 ps early, and that spread is the 107 ps of skew.
 
 The SRAM leads had two faults. The picker's "arrival" was the mean of the fast corner's early
 and the slow corner's late arrival, since both corners are loaded, so its leads were neither
