@@ -70,6 +70,7 @@ sets the lead so that the worst input keeps the repair's 10 ps hold margin and 5
 The lead is capped so that inputs keep 50 ps of setup at SS, and outputs keep 50 ps of setup
 and the hold goal. The FF-to-SS ratio comes from the mean flop arrivals at the two corners.
 Three rounds move each leaf to the tap for its target with the delay that the leaf showed.
+The leaves load the tree, so the gates then get up to two more balancing rounds.
 
 A trap found on the way: with the gates left on the port net while the tree was built, the
 input's driving cell (BUFx2 in the SDC) drove 35 fF through the trunk wire, and the port alone
