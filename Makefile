@@ -28,9 +28,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/route.mk \
   WORK_HOME=$(build_dir) GUSSET_BUILD=$(build_dir) $(ORFS_SETTINGS)
 RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/base
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/eco
 STAMPS = $(FLOW_BUILD)/stamps
 PLACED = $(RESULTS)/3_place.odb
-FINAL = $(RESULTS)/6_final.odb
+FINAL = $(ECO_RESULTS)/6_final.odb
 
 # A stage reruns when the content of its inputs or settings changes. Each .sum file is
 # rewritten only when its hash changes, so make compares stamps that move with content.
@@ -49,6 +50,7 @@ PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl fl
 CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS = flow/route.mk
 FINISH_INPUTS = flow/route.mk flow/final_rc.tcl
+ECO_INPUTS = flow/route.mk flow/final_rc.tcl flow/eco.tcl
 
 $(STAMPS)/macros.sum: $(MACRO_INPUTS) FORCE
 	$(content_sum)
@@ -65,6 +67,8 @@ $(STAMPS)/cts.sum: $(CTS_INPUTS) FORCE
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) FORCE
 	$(content_sum)
 $(STAMPS)/finish.sum: $(FINISH_INPUTS) FORCE
+	$(content_sum)
+$(STAMPS)/eco.sum: $(ECO_INPUTS) FORCE
 	$(content_sum)
 
 $(STAMPS)/macros.done: $(STAMPS)/macros.sum
@@ -105,10 +109,22 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sum $(STAMPS)/route.done
 	$(ORFS_LATE) do-finish do-gds
 	touch $@
 
-.PHONY: cts route finish
+# ECO on the routed database (flow/eco.tcl), written as 6_1_fill.odb of the flow variant eco,
+# whose final report and GDS are then made by the stock steps. Its record is
+# reports/asap7/gusset_llr/eco/6_eco.txt.
+ORFS_ECO = $(ORFS_LATE) FLOW_VARIANT=eco
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/finish.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS_ECO) GUSSET_ROUTED=$(abspath $(RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS_ECO) do-6_report do-gds
+	touch $@
+
+.PHONY: cts route finish eco
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
+eco: $(STAMPS)/eco.done
 
 .PHONY: synth floorplan place ci-place early ir-floorplan timing-place check-floorplan FORCE
 FORCE:
@@ -202,7 +218,7 @@ ci: test-model
 	  wait $$scan; scan_status=$$?; cat $(FLOW_BUILD)-scan.log; test $$early -eq 0 -a $$scan_status -eq 0
 
 # Layout picture of the routed design for the README (runs/layout_route.png is made by this)
-layout-picture: $(STAMPS)/finish.done
+layout-picture: $(STAMPS)/eco.done
 	GUSSET_ODB=$(FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
@@ -217,18 +233,18 @@ scan-shift-place: $(STAMPS)/place.done
 	python3 scripts/scan_shift.py --odb $(PLACED) --chains $(SCAN_REPORT) --out $(FLOW_BUILD)/scan_shift_place \
 	  --threads $(NUM_CORES)
 
-scan-shift: $(STAMPS)/finish.done
+scan-shift: $(STAMPS)/eco.done
 	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(SCAN_REPORT) --out $(FLOW_BUILD)/scan_shift --threads $(NUM_CORES)
 
 # SLVT share, utilization, clock skew and insertion, and the IR figure of the full sign-off run
-layout-checks: $(STAMPS)/finish.done
-	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(FINAL) --spef $(RESULTS)/6_final.spef \
+layout-checks: $(STAMPS)/eco.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(FINAL) --spef $(ECO_RESULTS)/6_final.spef \
 	  --signoff-report $(SIGNOFF_OUT)/gusset_llr/report.json --threads $(NUM_CORES) \
 	  --report $(FLOW_BUILD)/reports/check_layout.txt
-	GUSSET_BUILD=$(build_dir) GUSSET_LAYOUT_ODB=$(abspath $(FINAL)) GUSSET_LAYOUT_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	GUSSET_BUILD=$(build_dir) GUSSET_LAYOUT_ODB=$(abspath $(FINAL)) GUSSET_LAYOUT_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	  python3 -m pytest -q -rs tests/test_check_layout.py
 
-signoff: $(STAMPS)/finish.done
+signoff: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
 	  $(MAKE) --no-print-directory scan-shift && $(MAKE) --no-print-directory layout-checks && \
 	  $(MAKE) --no-print-directory reset-xcheck && test $$status -eq 0
@@ -236,5 +252,5 @@ signoff: $(STAMPS)/finish.done
 # Hand-off views for the receiver integrator: GDS, LEF, Liberty per corner, netlist, SPEF and
 # the SDC of each mode
 HANDOFF = build/handoff
-handoff: $(STAMPS)/finish.done
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(RESULTS) $(HANDOFF)
+handoff: $(STAMPS)/eco.done
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(ECO_RESULTS) $(HANDOFF)

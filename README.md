@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, constraint and supply checks, then `signoff run --early` and the scan shift simulation on the placed database.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst). Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst). Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
@@ -60,7 +60,7 @@ Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with re
 | model/ | bit-accurate reference model, channel model and case generator |
 | tests/ | generated cases (tests/cases) and the model's self-checks |
 | constraints/ | SDC by mode: func, shift, mbist |
-| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks |
+| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, and the ECO step on the routed database |
 | scripts/ | flow-side checks, scan shift simulation, layout checks and hand-off |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan, interface, integration notes and design review |
