@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks, `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, constraint and supply checks, then `signoff run --early` and the scan shift simulation on the placed database.
+It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
 `make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst). Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
 
