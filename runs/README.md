@@ -13,3 +13,12 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | cts-1 | 4a1b665 (trial netlist), flow of 5641bb6 | clock tree repair, stopped | -40.7 (stalled) | -3,637 | not reached | not routed | not run | 10,386 (55%) after the tree | [cts_1.rst](cts_1.rst) |
 | route-1 | c4a21bf (frozen RTL, dividers loaded apart) | GDS, full sign-off | +3.5 (sign-off, extracted) | 0 | +4.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,737 (56%) | [route_1.rst](route_1.rst) |
 | cts-2 | c4a21bf, route-1's placed database; gates hung on the tree by arrival, SRAM leads from slack | clock tree repair | +0.3 (after the step's repair) | 0 | +9.7 | not routed | not run | 75,062 cells after the tree | [cts_2.rst](cts_2.rst) |
+
+Studies on existing databases, without a flow run of their own:
+
+| Record | What it decided |
+|---|---|
+| [ir_2.rst](ir_2.rst) | the floorplan IR study calibrated against route-1's sign-off figure, and the 4 um top mesh |
+| [rtl_check_1.rst](rtl_check_1.rst) | synthesis settings that keep every RTL register and its name, judged by sign-off's rtl check on the synthesized netlist |
+| [exceptions_1.rst](exceptions_1.rst) | which exception covers which endpoints in each mode |
+| [mutants_2.rst](mutants_2.rst) | the bench's cell_fault run and the survivors left |
