@@ -238,3 +238,14 @@ signoff: $(STAMPS)/finish.done
 HANDOFF = build/handoff
 handoff: $(STAMPS)/finish.done
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(RESULTS) $(HANDOFF)
+
+# Views of the last make handoff read back at a top level: the pin order against the integration
+# notes, and the port slack of the abstract and model against the flat netlist and SPEF. The
+# bound is a third of the flow's hold margin (HOLD_SLACK_MARGIN, 10 ps), so a top that closes hold
+# on the model keeps most of that margin on the flat netlist.
+.PHONY: handoff-readback
+READBACK_BOUND_PS = 3
+handoff-readback:
+	python3 scripts/check_pin_order.py --lef $(HANDOFF)/gusset_llr.lef --doc doc/integration.rst
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) READBACK_BOUND_PS=$(READBACK_BOUND_PS) \
+	  scripts/handoff.sh --readback $(RESULTS) $(HANDOFF)
