@@ -3,10 +3,12 @@ Gusset-LLR integration notes
 
 Gusset-LLR is delivered as one flat hard block, ``gusset_llr``, in ASAP7. The OLT receiver places 16 of them, one per PON port, each in the west-to-east datapath between the deserializer and the LDPC decoder. The die is 211.248 x 132.84 um, signals are routed on M2 to M7 inside it, and M8 and M9 carry its power mesh. Everything an integrator needs to place, connect and time the block is in the hand-off views below. What the block does at its ports is in the interface document, and the physical design is in the design plan.
 
+Figures marked route-1 come from the first full pass of the frozen RTL to GDS (run route-1 in ``runs/``) and will be replaced by those of the release run.
+
 Views
 -----
 
-``make handoff`` builds the views from the finished flow into ``build/handoff``. It runs ``scripts/handoff.sh``, which loads the final database in one OpenROAD session per corner and per mode (``flow/handoff.tcl``), and writes ``manifest.txt`` with the SHA-256 of every file.
+``make handoff`` builds the views from the finished flow into ``build/handoff``. It runs ``scripts/handoff.sh``, which loads the final database in one OpenROAD session per mode and per corner (``flow/handoff.tcl``), and writes ``manifest.txt`` with the SHA-256 of every file. The LEF and the Liberty files begin with a comment line that names ``make handoff`` as their source.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,20 @@ Views
    * - ``gusset_llr_func.sdc``, ``gusset_llr_shift.sdc``, ``gusset_llr_mbist.sdc``
      - Block constraints of each mode, as read on the final database.
 
-Each timing model is written in a session of its own corner, because with several corners loaded the fast model would take the slow clock-to-output. OpenROAD writes the models without the derates of the constraints, so the top level must apply its own OCV to the model cell. Inside the block, sign-off derates cells and nets by 5% and the SRAM arcs by 10%. The models cover mode ``func`` only. Modes ``shift`` and ``mbist`` are timed on the netlist with the SPEF and the constraints of that mode.
+The constraints count the port budgets from the mean clock arrival of the built tree, which is computed when the SDC is read. The hand-off SDC is written out after that step, so every port budget is a plain number, given against the register nearest the mean arrival as ``-reference_pin``, and it reads without the project's sign-off scripts.
 
-The project's constraints count the port budgets from the mean clock arrival of the built tree, which is computed when the SDC is read. The hand-off SDC is written out after that step, so every port budget is a plain number, given against the register nearest the mean arrival as ``-reference_pin``, and it reads without the project's sign-off scripts.
+Timing models
+~~~~~~~~~~~~~
+
+The models cover mode ``func`` only. Modes ``shift`` and ``mbist`` are timed on the netlist with the SPEF and the constraints of that mode.
+
+Each model is written in an OpenROAD session with one corner loaded, because with several corners loaded the fast model would take the slow clock-to-output. The session reads ``gusset_llr_func.sdc`` without the driving cells of ``clk_core`` and ``clk_ring``. ``write_timing_model`` counts an input's driving cell into every arc from that input, so the ``BUFx2`` that the block constraints assume on a clock pin would otherwise add its delay to every check and clock-to-output arc, although the top-level tree drives that pin. The data inputs keep their ``BUFx2``, which sets the input slew that the setup and hold arcs assume.
+
+``write_timing_model`` leaves out the derates of the constraints. For a clock-to-output arc the top can put them back, because the whole path is late in a setup check and early in a hold check, so the top's own 5% derate on the model instance scales it the way the block's derates do. A setup arc, however, takes its data path late and its clock path early, and a hold arc the reverse, so no derate on the arc can stand in for the block's. We therefore take the setup and hold arcs from a second model, written in the same session from delays that carry the block's derates: the session writes an SDF of the block, derates each early delay by 0.95 and each late one by 1.05 (0.90 and 1.10 on the SRAMs), reads it back and writes that model. The delay arcs and the clock tree paths stay those of the first model. At the top the model is read like any cell, and the top's own ``set_timing_derate`` of 0.95 and 1.05 must reach the instance. Clock uncertainty is not in the models, and the top applies its own.
+
+Some limits remain, and the read-back below gives their size. A Liberty arc has one delay table, and ``write_timing_model`` fills it from the late path, so at the block's outputs a hold check at the top sees the late clock-to-output scaled by 0.95, while the early path inside the block is faster than that. In route-1 this left the hold slack of the ``llr_`` outputs 17.4 ps better on the model than on the netlist at SS, and 9.7 ps at FF. Until that is mended, a top must keep that much more hold margin at these outputs. The ``ring_`` inputs differ by 8 to 11 ps, the model being optimistic for setup and pessimistic for hold, and the ``desc_`` inputs by 7.5 ps for hold at SS. We have not found the cause of those. OpenSTA also does not read back the conditional arcs of its own SDF (about a thousand ``COND`` entries on ``OA222``, ``OA21``, ``MAJ`` and similar gates), so those arcs keep their underated delays in the second model.
+
+``make handoff-readback`` checks the views at a top level. It places the abstract in a small top (``flow/readback.tcl``), links it with the model, and reports the worst setup and hold slack of each port group (``rx_``, ``desc_``, ``llr_``, ``dec_``, ``ring_``) at SS and FF. It then times the same top with the netlist and SPEF in place of the abstract, flat, against the same port constraints, and fails when the two differ by more than 3 ps. It also checks the pin order of the LEF against the tables below (``scripts/check_pin_order.py``). The figures of route-1 are in the run record handoff-1 in ``runs/``.
 
 Pins
 ----
@@ -130,56 +143,159 @@ Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on t
 Clocks
 ------
 
-``clk_core`` (964.5 ps) enters at mid-height on the west edge and ``clk_ring`` (10 ns) on the north edge. The two clocks are asynchronous to each other. In mode ``shift`` both run at 5 ns.
+``clk_core`` (964.5 ps) enters at mid-height on the west edge and ``clk_ring`` (10 ns, 100 MHz) on the north edge. The two clocks are asynchronous to each other. In mode ``shift`` both run at 5 ns.
 
-Each clock drives its own tree inside the block, built from the pin. The timing model gives the insertion delay of each tree as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the top-level tree must be balanced against that insertion. The deserializer and the decoder see the block's registers at the pin arrival plus this insertion. The measured insertion and skew are recorded with the final run in the run table in ``runs/``. Our goals for them are 300 ps and 40 ps at SS.
+Each clock drives its own tree inside the block, built from the pin. The timing model gives the insertion of each tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, without derates and without a driver on the pin:
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the pin. Once the top-level tree is balanced against the insertion, those registers see the same edge as the registers outside, and the budgets count from that edge. They are:
+.. list-table:: Clock insertion in the models of route-1 (rising edge, ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+     - Mean arrival SS, FF
+   * - ``clk_core``
+     - 227.7
+     - 398.1
+     - 144.0
+     - 253.7
+     - 352.4, 218.3
+   * - ``clk_ring``
+     - 105.0
+     - 130.9
+     - 68.3
+     - 90.1
+     - 102.4, 64.4
+
+The last column is the mean arrival at the block's registers, from the flat timing of ``make handoff-readback`` on route-1 (run handoff-1), with no driver on the pin. The port budgets below count from that mean, not from the pin. The top-level tree must therefore be balanced so that the registers outside see their edge when the block's registers do on average, which is the pin arrival plus the mean. For example, at SS the deserializer's registers must be clocked 352 ps after the edge reaches ``clk_core``. The setup and hold arcs of the model include the latency of each register behind a port, so the spread between the minimum and the maximum needs no allowance of its own at the top. On ``clk_ring`` the mean lies 2.6 ps (SS) and 3.9 ps (FF) below the model's minimum, and we have not yet traced which registers the model counts there. Our goals for the insertion and the skew of ``clk_core`` are 300 ps and 40 ps at SS, and route-1 misses both (run record route-1).
+
+Port budgets
+------------
+
+Every port budget is the part of the period that the other side may use, counted from the shared edge. The block's constraints give each input a maximum and a minimum input delay and each output a maximum and a minimum output delay against that edge, and in route-1 the block met its own part at every corner with 30 ps setup and 8 ps hold uncertainty. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 16 27 27
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - Modes ``func`` and ``mbist``
+     - Mode ``shift``
    * - ``rx_sample``, ``rx_start``
      - ``clk_core``
      - input delay 385 ps
-   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - input delay 2 ns
+   * - ``desc_valid``, ``desc_data``
      - ``clk_core``
-     - input and output delay 480 ps
+     - input delay 480 ps
+     - input delay 2 ns
+   * - ``desc_ready``
+     - ``clk_core``
+     - output delay 480 ps
+     - output delay 2 ns
    * - ``llr_`` outputs
      - ``clk_core``
      - output delay 627 ps
+     - output delay 2 ns
    * - ``dec_cw_strobe``
      - ``clk_core``
      - input delay 627 ps
+     - input delay 2 ns
    * - ``ring_`` ports
      - ``clk_ring``
      - input and output delay 4 ns
-   * - ``scan_in``, ``scan_out``
-     - chains 0 to 14 ``clk_core``, chain 15 ``clk_ring``
-     - 40% of the period of the mode
+     - input and output delay 2 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 14
+     - ``clk_core``
+     - input and output delay 385.8 ps
+     - input and output delay 2 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_ring``
+     - input and output delay 4 ns
+     - input and output delay 2 ns
+   * - ``scan_en``
+     - both
+     - held at 0 (case analysis)
+     - input delay 2 ns against each clock
+   * - ``rst_core_n``, ``rst_ring_n``
+     - own domain
+     - at most one period of its clock, no hold check
+     - the same
 
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF. The minimum delay on every port is 0.
+The minimum delay of every port is 0. For an input this means that the sending register's clock-to-output and the wire must together take at most the budget after the edge, and that the data must not change before the edge. For an output it means that the wire and the receiving register's setup time must fit in the budget, and that the receiver needs no hold time after the edge. For example, the deserializer gets 385 ps for ``rx_sample``, and the block keeps 964.5 - 385 - 30 = 549.5 ps for its own input path. The LDPC decoder gets 627 ps for the ``llr_`` outputs, so the block must deliver them within 964.5 - 627 - 30 = 307.5 ps of the edge.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low, one per clock domain. Each feeds a two-flop synchronizer in its own domain, and the domain is then reset synchronously, so its clock must run while the reset is low. A reset takes effect at the third rising edge at which the pin is sampled low and ends at the third rising edge at which it is sampled high. The constraints bound each reset pin to one period of its clock, with no hold check.
 
-At power-up both resets must be applied once. After a core reset the block clears its histograms and invalidates its seed words before ``desc_ready`` rises, which takes at least 256 core cycles, and it ignores ``rx_start`` until then. A core reset alone leaves the ring forwarding, because the 16 instances share one ring, and a ring reset alone leaves traffic running on the last configuration. The interface document gives the full behaviour of each reset in its section Resets.
+A core reset alone loses every burst, descriptor and counter of the core, but the ring keeps forwarding, because the 16 instances share one ring. After it the core clears its histograms and invalidates its seed words, loads the configuration from the ring node, and raises ``desc_ready`` no earlier than 256 core cycles later. ``rx_start`` is ignored until then. A ring reset alone stops forwarding for its duration, which cuts the ring for every node behind this one, and leaves the core running on its last configuration. After a ring reset every configuration register must be written again. The interface document gives the full behaviour of each reset in its section Resets.
 
-``scan_en`` must be held low in functional use. It is also the test enable of every clock gate.
+At power-up we bring the block up in this order:
+
+#. Start ``clk_core`` and ``clk_ring``, with ``scan_en`` low. ``scan_en`` is also the test enable of every clock gate.
+#. Hold both resets low for at least three rising edges of their own clock.
+#. Release ``rst_ring_n``. The ring forwards from the third ring edge on.
+#. Release ``rst_core_n``. The core asks the ring node for its configuration, which is why the ring comes out of reset first.
+#. Write those of the configuration registers 0x01 to 0x07 that need other than their reset values, and wait until ``STATUS[1]`` (core ready) reads 1 and ``STATUS[0]`` reads 0.
 
 Power
 -----
 
-The block is fed at bumps over its M9 straps. VDD and VSS each sit on a 40 um grid, VSS at the die origin and VDD offset by 20 um in x and y, each under a 16 um pad. The power pins in the LEF are the M9 straps of each net, at an 8 um pitch, and the bumps land on them.
+The block is fed at bumps over its M9 straps. VDD and VSS each sit on a 40 um grid, VSS at the die origin and VDD offset by 20 um in x and y, each under a 16 um pad. Over this die that gives 15 VDD pads (x = 20, 60, 100, 140 and 180 um, y = 20, 60 and 100 um) and 20 VSS pads (x = 40 to 200 um, y = 0, 40, 80 and 120 um), the row at y = 0 reaching only 8 um into the die. The power pins in the LEF are the M9 straps of each net, at an 8 um pitch, and the bumps land on them.
 
-The static IR drop limit of the specification is 2% per rail, measured inside the block from its bump feed points with each SRAM at 4 mW. In the chip the drops of the levels add, so the limit is shared out between them. The chip's own drop, from its supply to the block's bumps, must fit in the chip's budget less the block's 2%.
+The static IR drop limit of the specification is 2% per rail, measured inside the block from its bump feed points. The sign-off figure takes as feed points the places where the M9 straps pass under each pad: two straps per pad and four points 4 um apart on each. It runs the logic at the activity of the bench's workload and each of the 17 SRAMs at 4 mW. In route-1 it gave 2.52% on VDD and 2.42% on VSS, over the limit, along the north edge. A top that feeds the block anywhere else, with fewer bumps or with smaller pads, will see a larger drop. In the chip the drops of the levels add, so the chip's own drop from its supply to these bumps must fit in the chip's budget less the block's share.
+
+Scan
+----
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift while ``scan_en`` is high, in mode ``shift`` at 5 ns on both clocks. Chains 0 to 14 hold ``clk_core`` registers and chain 15 holds the ``clk_ring`` registers, so both clocks must pulse during shift and capture.
+
+.. list-table:: Scan chains of route-1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0, 3, 7, 11
+     - ``clk_core``
+     - 548
+   * - 1, 6, 8, 9, 10, 12, 13, 14
+     - ``clk_core``
+     - 549
+   * - 4, 5
+     - ``clk_core``
+     - 550
+   * - 2
+     - ``clk_core``
+     - 551
+   * - 15
+     - ``clk_ring``
+     - 459
+
+Every scan flop is an ``SDFH`` with only an inverted output, so each chain inverts the data once per flop. A bit shifted into ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift edges as the chain is long, inverted when the length is odd. The chains are stitched in placement order, so their lengths and contents change with every layout, and the tester's patterns must come from the release run.
+
+Memory BIST
+-----------
+
+The BIST runs March C- over all 17 SRAMs at the core clock. It is started and read over the ring, with register ``BIST_CMD`` (0x16) and ``STATUS`` (0x20) of the interface document. A ring header word holds ``cmd`` in bits 15:14, ``hop`` in bits 13:10 and the address in bits 7:0, where ``hop`` is the number of nodes between the ring's source and this one.
+
+#. Wait until the core is idle: ``STATUS[1]`` core ready, no descriptor held and no burst in flight. A start at any other time is refused and sets ``STATUS[5]``.
+#. Write 0x0001 to ``BIST_CMD``. For the node at hop 3 that is the header 0x0C16 followed by the data word 0x0001.
+#. Read ``STATUS`` until bit 3 (done) is set. For hop 3 the read header is 0x4C20, and the response comes back as header 0xC020 with the register in the data word. The run takes about 2,600 core cycles, and the histograms are then cleared as after a core reset.
+#. ``STATUS[4]`` is 1 when every macro passed. Otherwise ``STATUS[12:8]`` holds the index of the first macro that failed: 0 is the coefficient store, 1 to 12 are the histograms of lanes 0 to 11, and 13 to 16 are symbol buffer banks 0 to 3. With the core ready, a pass reads 0x001A (ready, done, pass), and a failure of lane 4's histogram reads 0x050A.
+
+Writing ``BIST_CMD`` with bit 4 set and a macro index in bits 12:8 (0x0511 for lane 4) makes that macro fail on purpose, which tests the comparators and the reporting path. During a run ``desc_ready`` and ``llr_valid`` are low and ``rx_start`` is ignored.
 
 Estimates
 ---------
 
-The 17 SRAM macros (``fakeram_256x64``, ``fakeregfile_64x64`` and ``fakeregfile_128x64``) have typical-only Liberty views and no GDS. The constraints derate their arcs by 10% instead of 5%, and every timing figure and both timing models rest on these views, so they are estimates. The kit has no layout of the macros, so the GDS holds them as empty cells and a chip-level DRC or LVS cannot check them, and the abstract LEF blocks their area like the rest of the block.
+The 17 SRAM macros (``fakeram_256x64``, ``fakeregfile_64x64`` and ``fakeregfile_128x64``) have typical-only Liberty views and no GDS. The constraints derate their arcs by 10% instead of 5%. The figures that rest on these views are estimates:
+
+* every timing figure of the block, both timing models, the clock insertion above and the read-back figures,
+* the IR drop, which takes each SRAM at an assumed 4 mW rather than a power from its view,
+* the GDS, which holds the macros as empty cells, so a chip-level DRC or LVS cannot check them,
+* the abstract LEF, which blocks the macro areas like the rest of the block.
