@@ -59,14 +59,6 @@ proc derate_sdf {from to derates} {
             set late [expr {[dict exists $cells $cell late] ? [dict get $cells $cell late] : $net_late}]
         }
 
-        # OpenSTA reads back no COND arc that it writes, so those keep their own delays
-        if {[regexp {^\s*\(COND } $line]} {
-            if {![string match "*(IOPATH *" $line] && ([gets $input line] < 0 || ![string match "*(IOPATH *" $line])} {
-                error "unread COND entry in $from: $line"
-            }
-            continue
-        }
-
         if {[string match "*(IOPATH *" $line] || [string match "*(INTERCONNECT *" $line]} {
             set scaled ""
             while {[regexp -indices {\((-?[0-9.]+)::(-?[0-9.]+)\)} $line all min max]} {
@@ -123,6 +115,53 @@ proc merge_checks {delays checks to} {
     return $replaced
 }
 
+# Copy of a model whose clock-to-output tables are shifted so that, at each port's load, they
+# give the early arrival instead of the late one
+proc shift_outputs {model arrivals loads to} {
+    set stream [open $model]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set shifted 0
+    set result {}
+    set pin ""
+    set type ""
+    set table ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\("(\S+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {[regexp {^\s*index_1\("(.*)"\);} $line -> index]} {
+            set index [split [string map {" " ""} $index] ","]
+        } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall} &&
+                  [regexp {^(\s*values\(")(.*)("\);)$} $line -> head values tail]} {
+            set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+            if {![dict exists $arrivals $pin $edge] || ![dict exists $loads $pin]} {
+                error "no early $edge arrival or no load at $pin"
+            }
+            set values [split $values ","]
+            set load [dict get $loads $pin]
+            set last [expr {[llength $index] - 2}]
+            for {set at 0} {$at < $last && [lindex $index [expr {$at + 1}]] < $load} {incr at} {}
+            set x0 [lindex $index $at]
+            set x1 [lindex $index [expr {$at + 1}]]
+            set y0 [lindex $values $at]
+            set y1 [lindex $values [expr {$at + 1}]]
+            set late [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+            set offset [expr {$late - [dict get $arrivals $pin $edge]}]
+            set moved {}
+            foreach value $values { lappend moved [format "%.5f" [expr {$value - $offset}]] }
+            set line $head[join $moved ","]$tail
+            incr shifted
+        }
+        lappend result $line
+    }
+    set stream [open $to w]
+    puts -nonewline $stream [join $result "\n"]
+    close $stream
+    return $shifted
+}
+
 foreach lib $::env(GUSSET_LIBS) { read_liberty $lib }
 read_db $::env(GUSSET_ODB)
 
@@ -137,6 +176,30 @@ if {$mode eq "model"} {
     set work $::env(GUSSET_WORK)/gusset_llr_$corner
     write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.nominal.lib
 
+    # Early arrival and load of each output. write_timing_model fills a clock-to-output table from
+    # the late path, and the early path is faster than that by more than the derates, because
+    # early and late slews differ along the tree. An early model for read_liberty -min carries
+    # the early arrival instead, taken here without derates, which the top applies.
+    set loads {}
+    set stream [open $::env(GUSSET_MODEL_SDC)]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+            dict set loads $port $load
+        }
+    }
+    close $stream
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set arrivals {}
+    foreach port [get_ports -filter "direction == output"] {
+        foreach edge {rise fall} {
+            set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1] 0]
+            if {$path_end ne ""} {
+                dict set arrivals [get_full_name $port] $edge [sta::time_sta_ui [[$path_end path] arrival]]
+            }
+        }
+    }
+
     # write_timing_model leaves out the derates. The top derates the model's delay arcs with its
     # own OCV, which covers the clock-to-output paths, but a setup or hold arc takes its data and
     # clock paths on opposite sides, so no derate at the top can stand in for the block's own.
@@ -147,7 +210,10 @@ if {$mode eq "model"} {
     write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.derated.lib
     set checks [merge_checks $work.nominal.lib $work.derated.lib $model]
     puts "handoff: $checks setup and hold values with the block's derates"
+    set outputs [shift_outputs $model $arrivals $loads $out/gusset_llr_${corner}_early.lib]
+    puts "handoff: $outputs clock-to-output tables moved to the early arrival"
     mark_origin $model "/* $origin */"
+    mark_origin $out/gusset_llr_${corner}_early.lib "/* $origin */"
     exit
 }
 

@@ -109,7 +109,8 @@ if {$view eq "flat"} {
     foreach lef $::env(GUSSET_LEFS) { read_lef $lef }
     read_lef $views/gusset_llr.lef
     foreach lib $::env(GUSSET_LIBS) { read_liberty $lib }
-    read_liberty $views/gusset_llr_$corner.lib
+    read_liberty -max $views/gusset_llr_$corner.lib
+    read_liberty -min $views/gusset_llr_${corner}_early.lib
     read_verilog $top
     link_design gusset_readback
 }

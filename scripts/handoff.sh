@@ -61,7 +61,8 @@ done
 if ((readback)); then
     bound=${READBACK_BOUND_PS:?give READBACK_BOUND_PS}
     out=$(cd "$out" && pwd)
-    for view in gusset_llr.lef gusset_llr.v gusset_llr.spef gusset_llr_func.sdc gusset_llr_slow.lib gusset_llr_fast.lib; do
+    for view in gusset_llr.lef gusset_llr.v gusset_llr.spef gusset_llr_func.sdc gusset_llr_slow.lib gusset_llr_slow_early.lib \
+        gusset_llr_fast.lib gusset_llr_fast_early.lib; do
         [[ -s $out/$view ]] || fail "no $view in $out: run make handoff first"
     done
     lefs=$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' <<< "$(make --no-print-directory -C "$flow_home" \
@@ -100,7 +101,7 @@ if ((readback)); then
 fi
 
 # Views
-views=(gusset_llr_slow.lib gusset_llr_fast.lib gusset_llr.lef gusset_llr.v
+views=(gusset_llr_slow.lib gusset_llr_slow_early.lib gusset_llr_fast.lib gusset_llr_fast_early.lib gusset_llr.lef gusset_llr.v
     gusset_llr_func.sdc gusset_llr_shift.sdc gusset_llr_mbist.sdc)
 ((routed)) && views+=(gusset_llr.spef gusset_llr.gds)
 mkdir -p "$out/logs"
