@@ -4,12 +4,12 @@ set routed $::env(GUSSET_ROUTED)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set started [clock seconds]
-set block ""
 
 proc elapsed {} { return [expr {[clock seconds] - $::started}] }
 
-# Worst figures over both corners, in ps. The limit checks are asked in the order of the stock
-# metrics report, because counting fanout violations first crashed in CheckFanouts::check.
+# Worst figures over both corners, in ps. Counting fanout violations before any fanout check
+# had been reported crashed in CheckFanouts::check, so the checks are reported first and asked
+# in the order of the stock metrics report.
 proc figures {} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set slew_slack [sta::max_slew_check_slack]
@@ -38,10 +38,30 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# A net's wire as a sorted list of its shapes. The router writes every wire anew, so only the
+# geometry tells which ones it changed.
 proc wire_shape {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return "" }
-    return [list [$wire getLength] [$wire count]]
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
 }
 
 proc signal_nets {} {
@@ -156,11 +176,22 @@ global_route -end_incremental
 
 # Detailed routing. On a routed database the router can stop with DRT-1231 (a pin without an
 # access point) on nets that we did not touch. Their wires go too, and the router runs again.
+# It sweeps the whole die however few nets it is given (98 minutes at 4 threads for three nets
+# in eco-1), so it runs only when a net changed.
 set route_args [list -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 set retried {}
-for {set attempt 1} {1} {incr attempt} {
+set attempt 0
+set violations 0
+if {![llength $rewired]} {
+    utl::info FLW 965 "no net changed, detailed routing skipped"
+}
+while {[llength $rewired]} {
+    incr attempt
     set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
-    if {!$failed} break
+    if {!$failed} {
+        set violations [detailed_route_num_drvs]
+        break
+    }
     set stuck [stuck_nets $route_log]
     if {$attempt >= 3 || ![llength $stuck]} {
         utl::error FLW 962 "detailed routing failed on attempt $attempt: $message"
@@ -171,7 +202,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::warn FLW 963 "DRT-1231 on [llength $stuck] nets, routing again without their wires"
 }
-set violations [detailed_route_num_drvs]
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -213,7 +243,7 @@ foreach line $removed { puts $record "  $line" }
 puts $record "Nets routed again: [llength $rewired] with new or moved pins, [llength $retried] after DRT-1231"
 foreach name [concat $rewired $retried] { puts $record "  $name" }
 puts $record "Other nets whose wiring the router changed: [llength $moved]"
-puts $record "Router violations: $violations after $attempt attempts"
+puts $record "Detailed routing: $attempt runs, $violations violations at the end"
 puts $record ""
 puts $record [format "%-24s %12s %14s %12s" figure before "after repair" "after route"]
 puts $record [format "%-24s %12s %14s %12s" "" extracted estimated extracted]
@@ -221,7 +251,8 @@ foreach {key label} {setup "setup WNS (ps)" hold "hold WNS (ps)" slew "worst sle
     set row [list $label]
     foreach figure [list $before $repaired $after] {
         set value [dict get $figure $key]
-        lappend row [expr {[string is integer $value] ? $value : [format %.2f $value]}]
+        if {![string is integer $value]} { set value [format %.2f $value] }
+        lappend row $value
     }
     puts $record [format "%-24s %12s %14s %12s" {*}$row]
 }
