@@ -12,3 +12,4 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | place-4 | FFE_TAPS 3, BIST start off desc_valid; new outline, new grid, port buffers at pins | detailed placement | -28.8 | -159 | +10.5 | not routed | not run | 10,069 (53.8%) | [place_4.rst](place_4.rst), [ir_floorplan.rst](ir_floorplan.rst) |
 | cts-1 | 4a1b665 (trial netlist), flow of 5641bb6 | clock tree repair, stopped | -40.7 (stalled) | -3,637 | not reached | not routed | not run | 10,386 (55%) after the tree | [cts_1.rst](cts_1.rst) |
 | route-1 | c4a21bf (frozen RTL, dividers loaded apart) | GDS, full sign-off | +3.5 (sign-off, extracted) | 0 | +4.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,737 (56%) | [route_1.rst](route_1.rst) |
+| eco-1 | route-1's routed database, ECO stage of d7c931c (two buffers on the scan chain 1 output) | GDS; sign-off electrical, slack, routing and drc | +2.9 (sign-off, extracted) | 0 | +4.6 (sign-off, SS to FF) | not reported (incremental) | 0 router, 0 deck markers | route-1's and 2 buffers | [eco_1.rst](eco_1.rst) |
