@@ -14,8 +14,9 @@ Cause
 route-1's one electrical miss is the net ``_005665_``. The last flop of scan chain 1,
 ``u_coef.mem_wdata[61]$_SDFFE_PP0P_`` (SDFHx1, output QN), drives two gates beside it and the
 port buffer ``scan_out_buffer_1`` at the north edge, about 100 um away, over 21.4 fF of wire.
-At SS the slew at the buffer's input was 326.6 ps against the Liberty limit of 320 ps. Repair at
-global route saw the net under the limit, and the routed wire came out longer.
+At SS the slew at the buffer's input was 326.6 ps against the Liberty limit of 320 ps. The
+flow's last repair ran on global-route estimates before detailed routing and left the net as it
+was, and only the extracted wire is over the limit.
 
 The stage
 ---------
