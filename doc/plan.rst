@@ -272,11 +272,11 @@ The first IR run on the placed floorplan, with each SRAM at 4 mW, showed that th
 Clock tree
 ----------
 
-``clk_core`` enters at mid-height on the west edge. A BUFx24 right at the pin drives the trunk along the centre line to the root of the tree, which the tree builder puts at the centre of the flops, so the samples' registers at the west edge and the mapper's column at the east edge sit at about the same distance from the root. The tree is BUFx12 in LVT, and clock nets are estimated as M5 wires (19 ohm/um against the platform's 51), which is where they are routed. The four clock gates (trainer, histograms, estimator, BIST controller) hang on the same root, and the tree builder inserts delay buffers in front of the ungated flops to balance the gated branches.
+``clk_core`` enters at mid-height on the west edge. A BUFx24 right at the pin drives the trunk along the centre line to the root of the tree, which the tree builder puts at the centre of the flops, so the samples' registers at the west edge and the mapper's column at the east edge sit at about the same distance from the root. The tree is BUFx12 in LVT, and clock nets are estimated as M5 wires (19 ohm/um against the platform's 51), which is where they are routed. The four clock gates (trainer, histograms, estimator, BIST controller) are taken off the root before the tree is built. The tree builder builds the ungated tree and each gate's own subtree, and each gate is then hung on the tap of the ungated tree whose arrival lines its flops up with the ungated ones (run record cts-2).
 
-The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, fed from the tap of the built tree whose arrival puts the SRAM's clock 40 to 100 ps ahead of the mean flop arrival. The 40 ps cover the SRAM's 50 ps input hold at FF, since every SRAM input comes from a register and a collar mux, and an early clock also lends time to the 218 ps read. Up to 100 ps ahead, the write inputs keep ample setup. The east SRAMs (buffer banks and histogram lanes 4 to 7) find no tap early enough within reach, so they come out less than 40 ps ahead, and hold repair buffers their inputs. ``make cts`` reports each SRAM's lead in ``sram_clocks.txt``. After routing, run route-1 measured every SRAM clock 16 to 128 ps ahead of the mean flop arrival.
+The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, first at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. A picosecond of lead at SS is only about half of one at FF, because the tree runs faster there, so the histogram SRAMs, whose inputs come straight from registers, need well over 100 ps at SS. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``. After routing, route-2 measured the buffer banks 55 to 61 ps and the histogram SRAMs 109 to 144 ps ahead of the mean flop arrival at SS, and the tree step needed 3,370 hold buffers where route-1 needed 4,717.
 
-After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``. Run route-1 missed both on ``clk_core`` (89.9 ps and 411.4 ps after routing), because the tree builder balances the gated branches coarsely, with delay buffers in front of the ungated flops. Sign-off's own clock checks, the clock slew and the port registers' distance from the mean arrival, pass.
+After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``. Run route-1 missed both on ``clk_core`` (89.9 ps and 411.4 ps after routing), because the tree builder balanced the gated branches coarsely, with delay buffers in front of the ungated flops. Route-2, with the gates hung by arrival, still misses them at 77.5 ps and 370.6 ps. Sign-off's own clock checks, the clock slew and the port registers' distance from the mean arrival, pass.
 
 Test
 ----

@@ -4,38 +4,38 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run route-1 after routing, north up: SRAMs in dark grey, cells coloured by unit (equalizer red, histograms blue, estimator light blue, mapper orange, ring node purple), other cells light grey. `make layout-picture` draws it.
+Run route-2 after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
 
 ## Targets
 
-Function figures come from `make function-checks` at commit c4a21bf (the frozen RTL). Layout figures come from run route-1 (runs/route_1.rst), the frozen RTL taken to GDS, and from the full `signoff run` on its final database. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run route-2 (runs/route_2.rst): a clean clone of commit cbdd8c0 taken from synthesis to GDS by `make signoff`, and the full `signoff run` with `--record` on its finished database. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` |
 | Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
-| Bench runs on RTL | all pass | 12 of 12 | signoff bench, runs/mutants_2.rst |
-| Slew, capacitance and fanout | within limits | open: one pin, scan_out_buffer_1/A at 326.6 ps against 320 ps | signoff electrical |
-| Final netlist against the RTL | matches | open: the random runs differ downstream of 949 unpaired registers; equiv and gatesim pass | signoff rtl |
-| BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn | signoff bench and gatesim |
+| Bench runs on RTL | all pass | 12 of 12 | signoff bench |
+| Slew, capacitance and fanout | within limits | worst slew 307.1 ps against 320 ps, no pin over | signoff electrical |
+| Final netlist against the RTL | matches | matches (5 of 30,204 points rest on random runs) | signoff rtl, equiv |
+| BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn and a coupling fault in macro 5 | signoff bench and gatesim (24 of 24) |
 | Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants, runs/mutants_2.rst |
-| Standard cells (planned about 50,000) | at most 100,000 | 72,582 synthesized; 78,813 after routing, taps and fill aside | signoff size, route-1 |
-| Setup in every mode at SS with OCV | met | +3.5 ps worst, every mode at SS, TT and FF | signoff slack, route-1 |
-| Hold in every mode at SS and FF | met | +4.7 ps worst, every mode at SS, TT and FF | signoff slack, route-1 |
-| Starting utilization | 54% | 54% at the floorplan, 56.3% final | route-1 |
-| Static IR drop | at most 2% per rail | open: 2.52% VDD, 2.42% VSS, along the north edge (runs/ir_vdd.png) | signoff ir, route-1 |
-| SLVT share of cells | at most 35% | 9.8% | `make layout-checks`, route-1 |
-| Clock skew and insertion (plan goals 40 ps, 300 ps) | goals | open: clk_core 89.9 ps skew, 411.4 ps insertion; clk_ring 27.5 ps, 166.0 ps | `make layout-checks`, route-1 |
-| DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs |
-| Scan shift through every chain | passes | 16 of 16 chains on the routed netlist of route-1; CI shifts the placed one | `make scan-shift` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized; 77,988 after routing, taps and fill aside | signoff size |
+| Setup in every mode at SS with OCV | met | +9.8 ps worst, every mode at SS, TT and FF | signoff slack |
+| Hold in every mode at SS and FF | met | +4.1 ps worst, every mode at SS, TT and FF | signoff slack |
+| Starting utilization | 54% | 54% at the floorplan, 56.5% final | `make layout-checks` |
+| Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS (runs/ir_vdd.png, runs/ir_vss.png) | signoff ir |
+| SLVT share of cells | at most 35% | 10.4% | `make layout-checks` |
+| Clock skew and insertion (plan goals 40 ps, 300 ps) | goals | open: clk_core 77.5 ps skew, 370.6 ps insertion; clk_ring 31.9 ps, 167.4 ps | `make layout-checks` |
+| DRC and LVS | clean | 0 DRC markers in the 62 windows the deck ran, LVS clean, 0 router violations | signoff drc, lvs, routing |
+| Scan shift through every chain | passes | 16 of 16 chains on the routed netlist | `make scan-shift` |
 | Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles after release | `make reset-xcheck` |
 
 ## Status
 
-The frozen RTL has been taken through the whole flow to GDS once (run route-1) and through one full `signoff run`, which ended `SIGNOFF FAIL` on three checks and one open item. It is not signed off. Each miss is now listed with its figure in signoff/pending; the run has not been repeated with those rows. Met: timing in every mode at every corner, the clock checks, DRC, LVS, routing, gate simulation of every bench run on both netlists, equivalence, crossings, power, throughput and latency. Open: the static IR drop on both rails (2.52% and 2.42%), one slew miss on a scan output wire, the `rtl` check, and the clock tree's skew and insertion against the plan's goals. The misses and their causes are in runs/route_1.rst. The mutant bar, one short in that run, is met since the bench gained the `cell_fault` run (runs/mutants_2.rst). That run has been simulated on the RTL only, not yet on the netlists.
+Run route-2 ended `SIGNOFF PASS gusset_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, on the frozen RTL. It is not yet the one uninterrupted `make signoff` that the block's sign-off asks for: the ECO stage found no limit violated, but added one hold buffer for its 5 ps margin, and the detailed route that this needs did not fit the session, so the run was stopped there and the sign-off and the project's own scripts ran on the finished database, which the ECO would not have changed otherwise. Scan shift, the reset simulation, the SLVT share, the utilization and the IR read-back pass. The clock tree still misses the plan's skew and insertion goals for `clk_core` (listed in signoff/pending). The hand-off views have been read back on route-1's database only, and their `ring_` ports differ from flat timing by 8 to 11 ps (runs/handoff_1.rst). Release 1.0 is not made.
 
-The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 
 The design is flat: one level, `gusset_llr`, so sign-off timing is flat timing.
 
@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst). Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 

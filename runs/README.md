@@ -13,6 +13,7 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | cts-1 | 4a1b665 (trial netlist), flow of 5641bb6 | clock tree repair, stopped | -40.7 (stalled) | -3,637 | not reached | not routed | not run | 10,386 (55%) after the tree | [cts_1.rst](cts_1.rst) |
 | route-1 | c4a21bf (frozen RTL, dividers loaded apart) | GDS, full sign-off | +3.5 (sign-off, extracted) | 0 | +4.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,737 (56%) | [route_1.rst](route_1.rst) |
 | cts-2 | c4a21bf, route-1's placed database; gates hung on the tree by arrival, SRAM leads from slack | clock tree repair | +0.3 (after the step's repair) | 0 | +9.7 | not routed | not run | 75,062 cells after the tree | [cts_2.rst](cts_2.rst) |
+| route-2 | cbdd8c0, clean clone: kept registers, 4 um top mesh, scan-out drivers, gates hung by arrival, SRAM leads from slack | GDS, full sign-off on the finished database (ECO stopped in its routing) | +9.8 (sign-off, extracted) | 0 | +4.1 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,633 (56.5%) | [route_2.rst](route_2.rst) |
 | eco-1 | route-1's routed database, ECO stage of d7c931c (two buffers on the scan chain 1 output) | GDS; sign-off electrical, slack, routing and drc | +2.9 (sign-off, extracted) | 0 | +4.6 (sign-off, SS to FF) | not reported (incremental) | 0 router, 0 deck markers | route-1's and 2 buffers | [eco_1.rst](eco_1.rst) |
 
 Studies on existing databases, without a flow run of their own:
