@@ -254,7 +254,7 @@ At power-up we bring the block up in this order:
 Power
 -----
 
-The block is fed at bumps over its M9 straps. VDD and VSS each sit on a 40 um grid, VSS at the die origin and VDD offset by 20 um in x and y, each under a 16 um pad. Over this die that gives 15 VDD pads (x = 20, 60, 100, 140 and 180 um, y = 20, 60 and 100 um) and 20 VSS pads (x = 40 to 200 um, y = 0, 40, 80 and 120 um), the row at y = 0 reaching only 8 um into the die. The power pins in the LEF are the M9 straps of each net, at an 8 um pitch, and the bumps land on them.
+The block is fed at bumps over its M9 straps. VDD and VSS each sit on a 40 um grid, VSS at the die origin and VDD offset by 20 um in x and y, each under a 16 um pad. Over this die that gives 15 VDD pads (x = 20, 60, 100, 140 and 180 um, y = 20, 60 and 100 um) and 20 VSS pads (x = 40 to 200 um, y = 0, 40, 80 and 120 um), the row at y = 0 reaching only 8 um into the die. The power pins in the LEF are the M9 straps of each net, one 1.6 um strap of each net every 4 um, and the bumps land on them.
 
 The static IR drop limit of the specification is 2% per rail, measured inside the block from its bump feed points. The sign-off figure takes as feed points the places where the M9 straps pass under each pad: four straps of the pad's net, with points 4 um apart on each. It runs the logic at the activity of the bench's workload and each SRAM at the power its typical-only Liberty gives on that workload (about 5.7 mW for each register file). In route-2 it gave 1.59% on VDD, at histogram lane 8 in the north row, and 1.01% on VSS. A top that feeds the block anywhere else, with fewer bumps or with smaller pads, will see a larger drop. In the chip the drops of the levels add, so the chip's own drop from its supply to these bumps must fit in the chip's budget less the block's share.
 
@@ -305,6 +305,6 @@ Estimates
 The 17 SRAM macros (``fakeram_256x64``, ``fakeregfile_64x64`` and ``fakeregfile_128x64``) have typical-only Liberty views and no GDS. The constraints derate their arcs by 10% instead of 5%. The figures that rest on these views are estimates:
 
 * every timing figure of the block, both timing models, the clock insertion above and the read-back figures,
-* the IR drop, which takes each SRAM at an assumed 4 mW rather than a power from its view,
+* the IR drop, which takes each SRAM at the power of its typical-only view on the workload,
 * the GDS, which holds the macros as empty cells, so a chip-level DRC or LVS cannot check them,
 * the abstract LEF, which blocks the macro areas like the rest of the block.

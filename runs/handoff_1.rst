@@ -222,3 +222,54 @@ What is still open
 * OpenSTA cannot read back 1,001 of the 399,554 conditional (``COND``) entries of its own SDF at SS (``STA-0191``, mostly ``OA222``, ``OA21``, ``MAJ`` and ``OA211``), so those arcs keep underated delays in the setup and hold arcs. We have not measured how much of the remaining differences they cause.
 
 Not checked here: the models of modes ``shift`` and ``mbist`` (there are none), the GDS, the SDC of modes ``shift`` and ``mbist`` at a top, and the LEF beyond its pin order and its use in linking the top. The flat reference is timed in OpenSTA (``sta``) with the netlist under the top and its SPEF read with ``-path``, and it is not the sign-off's own timing. The pin order of the LEF passed against the integration notes.
+
+Read-back on route-2
+--------------------
+
+``scripts/handoff.sh`` (3 threads) wrote the views from route-2's finished database, the one
+sign-off passed, and ``make handoff-readback``'s two steps then ran on them. The LEF follows the
+pin tables (``PASS build/handoff/gusset_llr.lef follows the pin tables of doc/integration.rst``),
+but the models no longer agree with flat timing:
+
+.. list-table:: route-2, model slack minus flat slack (ps)
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``rx_``
+     - +25.6
+     - -29.9
+     - +23.1
+     - -26.9
+   * - ``desc_``
+     - -33.0
+     - -29.1
+     - -28.6
+     - -27.1
+   * - ``llr_``
+     - -32.9
+     - +28.5
+     - -28.5
+     - +24.9
+   * - ``dec_``
+     - +26.2
+     - -30.4
+     - +23.4
+     - -27.1
+   * - ``ring_``
+     - +8.2
+     - -10.3
+     - +9.1
+     - -10.7
+
+On ``clk_core`` every input gains about 25 ps of setup and loses as much hold on the model,
+and every output the reverse, which is what a shift of the whole clock of 25 to 33 ps between
+the model and the flat netlist gives. On route-1's views these groups agreed within 2.7 ps.
+The likely place is the clock latency that the models count from: route-2's tree hangs the
+histogram and estimator gates 30 ps ahead of the ungated flops, and the port budgets count
+from the mean arrival at all registers. This was not traced before the end of the session, so
+the views of route-2 are not fit for a top yet, and ``make handoff-readback`` fails on them as
+it should.
