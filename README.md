@@ -33,7 +33,7 @@ Figures come from run route-2 (runs/route_2.rst): a clean clone of commit cbdd8c
 
 ## Status
 
-Run route-2 ended `SIGNOFF PASS gusset_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, on the frozen RTL. It is not yet the one uninterrupted `make signoff` that the block's sign-off asks for: the ECO stage found no limit violated, but added one hold buffer for its 5 ps margin, and the detailed route that this needs did not fit the session, so the run was stopped there and the sign-off and the project's own scripts ran on the finished database, which the ECO would not have changed otherwise. Scan shift, the reset simulation, the SLVT share, the utilization and the IR read-back pass. The clock tree still misses the plan's skew and insertion goals for `clk_core` (listed in signoff/pending). The hand-off views have been read back on route-1's database only, and their `ring_` ports differ from flat timing by 8 to 11 ps (runs/handoff_1.rst). Release 1.0 is not made.
+Run route-2 ended `SIGNOFF PASS gusset_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, on the frozen RTL. It is not yet the one uninterrupted `make signoff` that the block's sign-off asks for: the ECO stage found no limit violated, but added one hold buffer for its 5 ps margin, and the detailed route that this needs did not fit the session, so the run was stopped there and the sign-off and the project's own scripts ran on the finished database, which the ECO would not have changed otherwise. Scan shift, the reset simulation, the SLVT share, the utilization and the IR read-back pass. The clock tree still misses the plan's skew and insertion goals for `clk_core` (listed in signoff/pending). The hand-off views of route-2 follow the pin tables, but read back at a top level their `clk_core` port groups differ from flat timing by 25 to 33 ps, so they are not fit for a top yet (runs/handoff_1.rst). Release 1.0 is not made.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 
