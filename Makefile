@@ -225,7 +225,8 @@ function-checks:
 	  --out $(SIGNOFF_OUT)/function
 
 # The CI run: model tests and function checks beside the flow through global placement, then
-# the flow-side checks beside signoff --early on what it placed
+# the flow-side checks beside signoff --early on what it placed. The last two run in one make,
+# because two makes would both rewrite the content stamps and could see them change.
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-model > $(SIGNOFF_OUT)-model.log 2>&1 & model=$$!; \
@@ -234,9 +235,7 @@ ci:
 	  wait $$model; model_status=$$?; wait $$function; checks=$$?; \
 	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log; \
 	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0
-	$(MAKE) --no-print-directory ci-place NUM_CORES=$(CI_FLOW_CORES) > $(FLOW_BUILD)-checks.log 2>&1 & checks=$$!; \
-	  $(MAKE) --no-print-directory early NUM_CORES=$(CI_FLOW_CORES); early=$$?; \
-	  wait $$checks; checks_status=$$?; cat $(FLOW_BUILD)-checks.log; test $$early -eq 0 -a $$checks_status -eq 0
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-place early NUM_CORES=$(CI_FLOW_CORES)
 
 # Layout picture of the routed design for the README (runs/layout_route.png is made by this)
 layout-picture: $(STAMPS)/eco.done
