@@ -111,7 +111,9 @@ foreach net [signal_nets] {
 # Repair at SS and FF
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -hold -hold_margin 5 -repair_tns 100 -verbose
+# Only real violations are repaired here: the flow's own repair keeps its margins
+# (HOLD_SLACK_MARGIN), and a database that meets every limit keeps its routing untouched
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -repair_tns 100 -verbose
 set repaired [figures]
 
 # New and resized cells are legalized around the others, which stay where they are
