@@ -47,8 +47,8 @@ proc write_top {lef path} {
 # block's registers, which the abstract cannot see, so every budget is given as a number from
 # the top's clock edge, offset by the mean arrival that the flat session measured. Both sessions
 # then read the same constraints, and their derates reach the model's delay arcs as the top's
-# own OCV. Internal pins are prefixed with the instance, or dropped for the abstract, whose
-# model was written with them.
+# own OCV. Internal pins are kept for the flat netlist, or dropped for the abstract, whose model
+# was written with them.
 proc read_top_constraints {sdc arrivals view} {
     set stream [open $sdc]
     set text [string map {"\\\n" " "} [read $stream]]
@@ -83,7 +83,7 @@ proc read_top_constraints {sdc arrivals view} {
             }
             set_case_analysis - set_timing_derate {
                 if {[regexp {^(.*)\[get_pins \{(\S+)\}\]$} $line -> head pin]} {
-                    if {$view eq "flat"} { eval $head [list [get_pins u_block/$pin]] }
+                    if {$view eq "flat"} { eval $head [list [get_pins $pin]] }
                 } else {
                     eval $line
                 }
@@ -95,17 +95,19 @@ proc read_top_constraints {sdc arrivals view} {
     }
 }
 
-# Design
+# Design. The flat reference is the block's own netlist as the top, because the small top passes
+# every pin straight through, and OpenSTA does not join a net read with read_spef -path to the top
+# net of the port it reaches. Under the small top, each port net of the block (clk_core to
+# clk_core_trunk is 106 um) would lose its wire.
 file mkdir $out
-set top $out/gusset_readback.v
-write_top $views/gusset_llr.lef $top
 if {$view eq "flat"} {
     foreach lib $::env(GUSSET_LIBS) { read_liberty $lib }
     read_verilog $views/gusset_llr.v
-    read_verilog $top
-    link_design gusset_readback
-    read_spef -path u_block $views/gusset_llr.spef
+    link_design gusset_llr
+    read_spef $views/gusset_llr.spef
 } else {
+    set top $out/gusset_readback.v
+    write_top $views/gusset_llr.lef $top
     foreach lef $::env(GUSSET_LEFS) { read_lef $lef }
     read_lef $views/gusset_llr.lef
     foreach lib $::env(GUSSET_LIBS) { read_liberty $lib }
@@ -141,7 +143,7 @@ if {$view eq "flat"} {
 read_top_constraints $views/gusset_llr_func.sdc $arrivals $view
 if {$view eq "flat"} {
     # The SDC was read after the parasitics, so its loads count only once these are read again
-    read_spef -path u_block $views/gusset_llr.spef
+    read_spef $views/gusset_llr.spef
 }
 
 report_units
