@@ -172,22 +172,49 @@ read_db $::env(GUSSET_ODB)
 if {$mode eq "model"} {
     read_sdc $::env(GUSSET_MODEL_SDC)
     annotate_parasitics $spef
-    set model $out/gusset_llr_$corner.lib
-    set work $::env(GUSSET_WORK)/gusset_llr_$corner
-    write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.nominal.lib
-
-    # Early arrival and load of each output. write_timing_model fills a clock-to-output table from
-    # the late path, and the early path is faster than that by more than the derates, because
-    # early and late slews differ along the tree. An early model for read_liberty -min carries
-    # the early arrival instead, taken here without derates, which the top applies.
     set loads {}
+    set driven {}
     set stream [open $::env(GUSSET_MODEL_SDC)]
     foreach line [split [read $stream] "\n"] {
         if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
             dict set loads $port $load
+        } elseif {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
+            lappend driven $port
         }
     }
     close $stream
+    if {![llength $driven]} { error "no driving cells in $::env(GUSSET_MODEL_SDC)" }
+
+    # Data inputs start at the pin with the slew that their driving cell gives there.
+    # write_timing_model would count the cell's delay into every setup and hold arc, and the top
+    # counts it again from its own driver (about 2 ps at SS), so the cell is removed and its slew
+    # set as the input transition.
+    set slews {}
+    foreach port $driven {
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                dict set slews $port $side $edge [get_property [get_ports $port] slew_${side}_$edge]
+            }
+        }
+    }
+    foreach port $driven {
+        sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
+        dict for {side edges} [dict get $slews $port] {
+            dict for {edge slew} $edges {
+                set_input_transition -$edge -$side $slew [get_ports $port]
+            }
+        }
+    }
+    puts "handoff: [llength $driven] inputs with their driving cell's slew and without its delay"
+
+    set model $out/gusset_llr_$corner.lib
+    set work $::env(GUSSET_WORK)/gusset_llr_$corner
+    write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.nominal.lib
+
+    # Early arrival of each output. write_timing_model fills a clock-to-output table from
+    # the late path, and the early path is faster than that by more than the derates, because
+    # early and late slews differ along the tree. An early model for read_liberty -min carries
+    # the early arrival instead, taken here without derates, which the top applies.
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set arrivals {}
