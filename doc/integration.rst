@@ -38,7 +38,7 @@ Timing models
 
 The models cover mode ``func`` only. Modes ``shift`` and ``mbist`` are timed on the netlist with the SPEF and the constraints of that mode.
 
-Each model is written in an OpenROAD session with one corner loaded, because with several corners loaded the fast model would take the slow clock-to-output. The session reads ``gusset_llr_func.sdc`` without the driving cells of ``clk_core`` and ``clk_ring``. ``write_timing_model`` counts an input's driving cell into every arc from that input, so the ``BUFx2`` that the block constraints assume on a clock pin would otherwise add its delay to every check and clock-to-output arc, although the top-level tree drives that pin. The data inputs keep their ``BUFx2``, which sets the input slew that the setup and hold arcs assume.
+Each model is written in an OpenROAD session with one corner loaded, because with several corners loaded the fast model would take the slow clock-to-output. The session reads ``gusset_llr_func.sdc`` without the driving cells of ``clk_core`` and ``clk_ring``. ``write_timing_model`` counts an input's driving cell into every arc from that input, so the ``BUFx2`` that the block constraints assume on a clock pin would otherwise add its delay to every check and clock-to-output arc, although the top-level tree drives that pin. For the same reason each data input loses its ``BUFx2`` in that session and gets, as its input transition, the slew that the ``BUFx2`` gives at the pin. The setup and hold arcs therefore assume that slew and start at the pin, and the top counts the delay of its own driver into the pin's capacitance.
 
 ``write_timing_model`` leaves out the derates of the constraints. For a clock-to-output arc the top can put them back, because the whole path is late in a setup check and early in a hold check, so the top's own 5% derate on the model instance scales it the way the block's derates do. A setup arc, however, takes its data path late and its clock path early, and a hold arc the reverse, so no derate on the arc can stand in for the block's. We therefore take the setup and hold arcs from a second model, written in the same session from delays that carry the block's derates: the session writes an SDF of the block, derates each early delay by 0.95 and each late one by 1.05 (0.90 and 1.10 on the SRAMs), reads it back and writes that model. The delay arcs and the clock tree paths stay those of the first model. Clock uncertainty is not in the models either, and the top applies its own.
 
@@ -51,9 +51,13 @@ A Liberty arc has one delay table, and ``write_timing_model`` fills each clock-t
    set_timing_derate -early 0.95
    set_timing_derate -late 1.05
 
-Some differences remain, and the read-back below gives their size. The ``ring_`` inputs differ from flat timing by 8 to 11 ps, the model being optimistic for setup and pessimistic for hold, and we have not found the cause. Until then a top must keep 10 ps more setup margin on the ``ring_`` inputs than the model shows. OpenSTA also does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``OA222``, ``OA21``, ``MAJ`` and similar gates, so those arcs keep their underated delays in the second model. The early tables are exact only at 4 fF, because the shift is one constant per table.
+In route-2 every port group reads back within 1.8 ps of flat timing at SS and FF (run handoff-2). What remains is on the optimistic side for hold: every input hold row shows 0.4 to 1.8 ps more slack on the model than on the netlist. OpenSTA does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``OA222``, ``OA21``, ``MAJ`` and similar gates, so those arcs keep their underated delays in the second model, and the top's driver sees each pin's capacitance as one lump where the netlist has a wire. We have not separated the two. A top should keep 2 ps of hold margin on the block's inputs beyond what the model shows. The early tables are exact only at 4 fF, because the shift is one constant per table.
 
-``make handoff-readback`` checks the views at a top level. It places the abstract in a small top (``flow/readback.tcl``), links it with the model, and reports the worst setup and hold slack of each port group (``rx_``, ``desc_``, ``llr_``, ``dec_``, ``ring_``) at SS and FF. It then times the same top with the netlist and SPEF in place of the abstract, flat, against the same port constraints, and fails when the two differ by more than 3 ps. It also checks the pin order of the LEF against the tables below (``scripts/check_pin_order.py``). The figures of route-1 are in the run record handoff-1 in ``runs/``.
+The wire from each clock pin to the first buffer of its tree lies inside the block and is in the model. In route-2 ``clk_core_trunk`` stands 106 um from the ``clk_core`` pin on 15.3 fF of wire, and ``clkbuf_0_clk_ring`` stands 51 um across and 26 um down from the ``clk_ring`` pin on 6.9 fF. The clock tree paths and every arc from a clock pin assume an ideal edge at the pin, however, and the arcs are scalar, so they do not follow the slew of the top's tree. At SS a slew of 40 ps at the pin delays the block's registers by about 8 ps on ``clk_core`` and 10 ps on ``clk_ring`` (run handoff-2 gives 20 and 60 ps as well). A top must add that delay to the block's clock latency for the slew it builds. A later clock in the block costs hold slack on its inputs and setup slack on its outputs.
+
+A top that is timed flat in OpenSTA with the block's SPEF read by ``read_spef -path`` loses the wire of every net that joins a pin of the block to its first or last cell, because OpenSTA does not attach that part of the net to the top's net. For route-2 that took 28 ps from the ``clk_core`` latency at SS, and the port groups then differed from the model by 23 to 33 ps. Such a top must annotate those nets itself, or be timed with the model.
+
+``make handoff-readback`` checks the views at a top level. It places the abstract in a small top (``flow/readback.tcl``), links it with the model, and reports the worst setup and hold slack of each port group (``rx_``, ``desc_``, ``llr_``, ``dec_``, ``ring_``) at SS and FF. It then times the block's netlist with its SPEF as the top, flat, against the same port constraints, and fails when the two differ by more than 3 ps. The small top only passes each pin to a port of the same name, so the timing is that of the same top, and with the netlist as the top every port net keeps its wire. It also checks the pin order of the LEF against the tables below (``scripts/check_pin_order.py``). The figures of route-2 are in the run record handoff-2 in ``runs/``. The flat timing of run handoff-1 still lacked the pin wires, so the mean arrivals of route-1 under Clocks are low by the delay of those wires. In route-2 counting them moved the mean at SS from 244.3 to 274.6 ps on ``clk_core`` and from 103.4 to 115.3 ps on ``clk_ring``.
 
 Pins
 ----
