@@ -46,14 +46,25 @@ proc constraint_derates {sdc} {
     return [list $early $late $cells]
 }
 
-# Copy of an SDF with the block's derates, early on each min delay and late on each max delay
+# Copy of an SDF with the block's derates, early on each min delay and late on each max delay.
+# Timing checks are left out, so that they come from the Liberty tables with the session's own
+# slews. Read back from the SDF, a hold check takes the max field of its triple, although the
+# block times it with the min field (3.60 against 4.41 ps at u_ffe.start_q at SS).
 proc derate_sdf {from to derates} {
     lassign $derates net_early net_late cells
     set input [open $from]
     set output [open $to w]
     set early $net_early
     set late $net_late
+    set skipped 0
+    set depth 0
     while {[gets $input line] >= 0} {
+        if {$depth > 0 || [regexp {^\s*\(TIMINGCHECK$} $line]} {
+            if {$depth == 0} { incr skipped }
+            incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+            continue
+        }
+
         if {[regexp {^\s*\(CELLTYPE "(\S+)"\)} $line -> cell]} {
             set early [expr {[dict exists $cells $cell early] ? [dict get $cells $cell early] : $net_early}]
             set late [expr {[dict exists $cells $cell late] ? [dict get $cells $cell late] : $net_late}]
@@ -73,6 +84,8 @@ proc derate_sdf {from to derates} {
     }
     close $input
     close $output
+    if {$depth != 0} { error "unbalanced TIMINGCHECK in $from" }
+    return $skipped
 }
 
 # Setup and hold values of one model put into the other, whose delay arcs stay as they are
@@ -232,7 +245,9 @@ if {$mode eq "model"} {
     # clock paths on opposite sides, so no derate at the top can stand in for the block's own.
     # Those arcs come from a second model, written from delays annotated with the block's derates.
     write_sdf -no_timestamp -no_version -digits 4 $work.sdf
-    derate_sdf $work.sdf $work.derated.sdf [constraint_derates $::env(GUSSET_MODEL_SDC)]
+    set dropped [derate_sdf $work.sdf $work.derated.sdf [constraint_derates $::env(GUSSET_MODEL_SDC)]]
+    if {!$dropped} { error "no timing checks in $work.sdf" }
+    puts "handoff: $dropped cells' timing checks left to the Liberty tables"
     read_sdf $work.derated.sdf
     write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.derated.lib
     set checks [merge_checks $work.nominal.lib $work.derated.lib $model]

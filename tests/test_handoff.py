@@ -121,6 +121,7 @@ def read_back(work, env, name, keep_clock_drivers):
         log = run("openroad", ROOT / "flow" / "handoff.tcl", out / f"model_{corner}.log", session)
         driven = 6 if keep_clock_drivers else 4
         assert f"handoff: {driven} inputs with their driving cell's slew and without its delay" in log
+        assert re.search(r"handoff: [1-9]\d* cells' timing checks left to the Liberty tables", log)
         assert re.search(r"handoff: [1-9]\d* setup and hold values with the block's derates", log)
 
         readback = {"GUSSET_CORNER": corner, "GUSSET_VIEWS": str(out), "GUSSET_OUT": str(out / "readback"),
