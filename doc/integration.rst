@@ -40,7 +40,7 @@ The models cover mode ``func`` only. Modes ``shift`` and ``mbist`` are timed on 
 
 Each model is written in an OpenROAD session with one corner loaded, because with several corners loaded the fast model would take the slow clock-to-output. The session reads ``gusset_llr_func.sdc`` without the driving cells of ``clk_core`` and ``clk_ring``. ``write_timing_model`` counts an input's driving cell into every arc from that input, so the ``BUFx2`` that the block constraints assume on a clock pin would otherwise add its delay to every check and clock-to-output arc, although the top-level tree drives that pin. For the same reason each data input loses its ``BUFx2`` in that session and gets, as its input transition, the slew that the ``BUFx2`` gives at the pin. The setup and hold arcs therefore assume that slew and start at the pin, and the top counts the delay of its own driver into the pin's capacitance.
 
-``write_timing_model`` leaves out the derates of the constraints. For a clock-to-output arc the top can put them back, because the whole path is late in a setup check and early in a hold check, so the top's own 5% derate on the model instance scales it the way the block's derates do. A setup arc, however, takes its data path late and its clock path early, and a hold arc the reverse, so no derate on the arc can stand in for the block's. We therefore take the setup and hold arcs from a second model, written in the same session from delays that carry the block's derates: the session writes an SDF of the block, derates each early delay by 0.95 and each late one by 1.05 (0.90 and 1.10 on the SRAMs), reads it back and writes that model. The delay arcs and the clock tree paths stay those of the first model. Clock uncertainty is not in the models either, and the top applies its own.
+``write_timing_model`` leaves out the derates of the constraints. For a clock-to-output arc the top can put them back, because the whole path is late in a setup check and early in a hold check, so the top's own 5% derate on the model instance scales it the way the block's derates do. A setup arc, however, takes its data path late and its clock path early, and a hold arc the reverse, so no derate on the arc can stand in for the block's. We therefore take the setup and hold arcs from a second model, written in the same session from delays that carry the block's derates: the session writes an SDF of the block, derates each early delay by 0.95 and each late one by 1.05 (0.90 and 1.10 on the SRAMs), reads it back and writes that model. The SDF's timing checks are left out of that copy, so that setup and hold times come from the Liberty tables with the block's own slews, because OpenSTA reads a hold check back from the SDF with the wrong field of its triple. The delay arcs and the clock tree paths stay those of the first model. Clock uncertainty is not in the models either, and the top applies its own.
 
 A Liberty arc has one delay table, and ``write_timing_model`` fills each clock-to-output table from the late path. The early path inside the block is faster than that by more than the derates, because early and late slews differ along the clock tree. In route-1, 0.95 of the late table left the hold slack of the ``llr_`` outputs 17.4 ps better than flat timing at SS. Each corner therefore has an early model as well, equal to the late one except that every clock-to-output table is moved by a constant, so that at the port's 4 fF it gives the early arrival of the netlist without derates. The two are read as a pair, and the top's own derates must reach the instance:
 
@@ -51,7 +51,7 @@ A Liberty arc has one delay table, and ``write_timing_model`` fills each clock-t
    set_timing_derate -early 0.95
    set_timing_derate -late 1.05
 
-In route-2 every port group reads back within 1.8 ps of flat timing at SS and FF (run handoff-2). What remains is on the optimistic side for hold: every input hold row shows 0.4 to 1.8 ps more slack on the model than on the netlist. OpenSTA does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``OA222``, ``OA21``, ``MAJ`` and similar gates, so those arcs keep their underated delays in the second model, and the top's driver sees each pin's capacitance as one lump where the netlist has a wire. We have not separated the two. A top should keep 2 ps of hold margin on the block's inputs beyond what the model shows. The early tables are exact only at 4 fF, because the shift is one constant per table.
+In route-2 every port group reads back within 0.37 ps of flat timing at SS and FF (run handoff-2). Every input hold row shows 0.2 to 0.37 ps more slack on the model than on the netlist, because the top's driver sees the model's pin as one lump of capacitance where the netlist has a wire, and the ``BUFx2`` then takes longer on the early side (1.51 against 1.19 ps on ``rx_start`` at SS). OpenSTA also does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``MAJ``, ``AO32``, ``OA21`` and similar gates, so those arcs keep their underated delays in the second model. The read-back shows no effect of them on the port groups. The early tables are exact only at 4 fF, because the shift is one constant per table.
 
 The wire from each clock pin to the first buffer of its tree lies inside the block and is in the model. In route-2 ``clk_core_trunk`` stands 106 um from the ``clk_core`` pin on 15.3 fF of wire, and ``clkbuf_0_clk_ring`` stands 51 um across and 26 um down from the ``clk_ring`` pin on 6.9 fF. The clock tree paths and every arc from a clock pin assume an ideal edge at the pin, however, and the arcs are scalar, so they do not follow the slew of the top's tree. At SS a slew of 40 ps at the pin delays the block's registers by about 8 ps on ``clk_core`` and 10 ps on ``clk_ring`` (run handoff-2 gives 20 and 60 ps as well). A top must add that delay to the block's clock latency for the slew it builds. A later clock in the block costs hold slack on its inputs and setup slack on its outputs.
 
