@@ -29,7 +29,7 @@ That is 28.2 ps less clock latency than the block has. The model's setup arc fro
 
 A small netlist shows the loss directly. With a 15 fF port wire in front of a ``BUFx24``, ``report_net`` gives 15.000 fF of wire when the block is linked as the top and 0.000 fF when it is linked under a top with ``read_spef -path``.
 
-The ``ring_`` groups have the same cause. The ``clk_ring`` pin on the north edge at (102.2, 132.7) um drives ``clkbuf_0_clk_ring`` at (51.2, 106.4) um over 6.9 fF of wire. With that wire counted, the mean clock arrival of the flat read-back at SS moves from 244.3 to 274.6 ps on ``clk_core`` and from 103.4 to 115.3 ps on ``clk_ring``. route-1's database was not read again, so we cannot say how long its port wires were. Its ``clk_core`` groups agreeing within 2.7 ps suggests a short one.
+The ``ring_`` groups have the same cause. The ``clk_ring`` pin on the north edge at (102.2, 132.7) um drives ``clkbuf_0_clk_ring`` at (51.2, 106.4) um over 6.9 fF of wire, and with the flat reference mended alone the ``ring_`` rows fell from +8.15 and -10.28 ps to -1.98 and +2.37 ps at SS. With that wire counted, the mean clock arrival of the flat read-back at SS moves from 244.3 to 274.6 ps on ``clk_core`` and from 103.4 to 115.3 ps on ``clk_ring``. route-1's database was not read again, so we cannot say how long its port wires were. Its ``clk_core`` groups agreeing within 2.7 ps suggests a short one.
 
 The models never carried a clock driver. The model SDC of route-2 has no ``set_driving_cell`` on either clock pin, and the clock tree paths of the models are the same before and after this run to the last digit.
 
