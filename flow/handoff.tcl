@@ -210,6 +210,7 @@ if {$mode eq "model"} {
             }
         }
     }
+    # SDC has no command that removes a driving cell, so OpenSTA's own setter is given none
     foreach port $driven {
         sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
         dict for {side edges} [dict get $slews $port] {
