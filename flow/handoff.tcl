@@ -46,14 +46,25 @@ proc constraint_derates {sdc} {
     return [list $early $late $cells]
 }
 
-# Copy of an SDF with the block's derates, early on each min delay and late on each max delay
+# Copy of an SDF with the block's derates, early on each min delay and late on each max delay.
+# Timing checks are left out, so that they come from the Liberty tables with the session's own
+# slews. Read back from the SDF, a hold check takes the max field of its triple, although the
+# block times it with the min field (3.60 against 4.41 ps at u_ffe.start_q at SS).
 proc derate_sdf {from to derates} {
     lassign $derates net_early net_late cells
     set input [open $from]
     set output [open $to w]
     set early $net_early
     set late $net_late
+    set skipped 0
+    set depth 0
     while {[gets $input line] >= 0} {
+        if {$depth > 0 || [regexp {^\s*\(TIMINGCHECK$} $line]} {
+            if {$depth == 0} { incr skipped }
+            incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+            continue
+        }
+
         if {[regexp {^\s*\(CELLTYPE "(\S+)"\)} $line -> cell]} {
             set early [expr {[dict exists $cells $cell early] ? [dict get $cells $cell early] : $net_early}]
             set late [expr {[dict exists $cells $cell late] ? [dict get $cells $cell late] : $net_late}]
@@ -73,6 +84,8 @@ proc derate_sdf {from to derates} {
     }
     close $input
     close $output
+    if {$depth != 0} { error "unbalanced TIMINGCHECK in $from" }
+    return $skipped
 }
 
 # Setup and hold values of one model put into the other, whose delay arcs stay as they are
@@ -172,22 +185,50 @@ read_db $::env(GUSSET_ODB)
 if {$mode eq "model"} {
     read_sdc $::env(GUSSET_MODEL_SDC)
     annotate_parasitics $spef
-    set model $out/gusset_llr_$corner.lib
-    set work $::env(GUSSET_WORK)/gusset_llr_$corner
-    write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.nominal.lib
-
-    # Early arrival and load of each output. write_timing_model fills a clock-to-output table from
-    # the late path, and the early path is faster than that by more than the derates, because
-    # early and late slews differ along the tree. An early model for read_liberty -min carries
-    # the early arrival instead, taken here without derates, which the top applies.
     set loads {}
+    set driven {}
     set stream [open $::env(GUSSET_MODEL_SDC)]
     foreach line [split [read $stream] "\n"] {
         if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
             dict set loads $port $load
+        } elseif {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
+            lappend driven $port
         }
     }
     close $stream
+    if {![llength $driven]} { error "no driving cells in $::env(GUSSET_MODEL_SDC)" }
+
+    # Data inputs start at the pin with the slew that their driving cell gives there.
+    # write_timing_model would count the cell's delay into every setup and hold arc, and the top
+    # counts it again from its own driver (about 2 ps at SS), so the cell is removed and its slew
+    # set as the input transition.
+    set slews {}
+    foreach port $driven {
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                dict set slews $port $side $edge [get_property [get_ports $port] slew_${side}_$edge]
+            }
+        }
+    }
+    # SDC has no command that removes a driving cell, so OpenSTA's own setter is given none
+    foreach port $driven {
+        sta::set_drive_cell_cmd NULL NULL [get_ports $port] NULL 0 0 NULL rise_fall all
+        dict for {side edges} [dict get $slews $port] {
+            dict for {edge slew} $edges {
+                set_input_transition -$edge -$side $slew [get_ports $port]
+            }
+        }
+    }
+    puts "handoff: [llength $driven] inputs with their driving cell's slew and without its delay"
+
+    set model $out/gusset_llr_$corner.lib
+    set work $::env(GUSSET_WORK)/gusset_llr_$corner
+    write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.nominal.lib
+
+    # Early arrival of each output. write_timing_model fills a clock-to-output table from
+    # the late path, and the early path is faster than that by more than the derates, because
+    # early and late slews differ along the tree. An early model for read_liberty -min carries
+    # the early arrival instead, taken here without derates, which the top applies.
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set arrivals {}
@@ -205,7 +246,9 @@ if {$mode eq "model"} {
     # clock paths on opposite sides, so no derate at the top can stand in for the block's own.
     # Those arcs come from a second model, written from delays annotated with the block's derates.
     write_sdf -no_timestamp -no_version -digits 4 $work.sdf
-    derate_sdf $work.sdf $work.derated.sdf [constraint_derates $::env(GUSSET_MODEL_SDC)]
+    set dropped [derate_sdf $work.sdf $work.derated.sdf [constraint_derates $::env(GUSSET_MODEL_SDC)]]
+    if {!$dropped} { error "no timing checks in $work.sdf" }
+    puts "handoff: $dropped cells' timing checks left to the Liberty tables"
     read_sdf $work.derated.sdf
     write_timing_model -library_name gusset_llr_$corner -cell_name gusset_llr $work.derated.lib
     set checks [merge_checks $work.nominal.lib $work.derated.lib $model]
