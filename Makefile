@@ -265,12 +265,14 @@ layout-checks: $(STAMPS)/eco.done
 	  python3 -m pytest -q -rs tests/test_check_layout.py
 
 signoff: $(STAMPS)/eco.done
+	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
 	  $(MAKE) --no-print-directory scan-shift; scan=$$?; \
 	  $(MAKE) --no-print-directory layout-checks; layout=$$?; \
 	  $(MAKE) --no-print-directory reset-xcheck; xcheck=$$?; \
-	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck"; \
-	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0
+	  $(MAKE) --no-print-directory handoff-readback; readback=$$?; \
+	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
+	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
 
 # Hand-off views for the receiver integrator: GDS, LEF, Liberty per corner, netlist, SPEF and
 # the SDC of each mode
