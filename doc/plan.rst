@@ -219,6 +219,8 @@ The outline is wide, at 1.6:1, because the block sits in the receiver's west-to-
 
 The first synthesis at three taps gave 10,183 um2 of standard cells after the scan swap (each scan flop is 0.365 um2 against 0.292 for the plain flop), with taps. The plan's estimate was 7,000 um2. With the 4,635 um2 of SRAMs at a starting utilization of 54% the core needs 27,440 um2, which at 1.6:1 is 209.09 x 130.68 um (484 rows), in a die of 211.25 x 132.84 um. The outline is frozen at RTL freeze.
 
+The requirements estimated the block at about 50,000 standard cells before any synthesis. At ``FFE_TAPS`` 3 synthesis gives 73,004 standard cells beside the 17 macros, of which 8,460 are registers, and the finished layout holds 77,988 cells with the tree, repair and port buffers, taps and fill aside (run route-3). That is the planned size from here on. No function was cut to approach the estimate: every unit of the requirements is built at its full width, and the tap count is the smallest that the requirements accept.
+
 Regions are sized by the cells of their units at the same density rather than in equal thirds:
 
 .. list-table::
@@ -238,6 +240,59 @@ Regions are sized by the cells of their units at the same density rather than in
      - Symbol buffer banks 0 and 1 at the north edge and 2 and 3 at the south edge, mapper and the east output column beside the ``llr_`` pins
 
 The histogram rows follow the lanes: H0 to H5 run west to east along the south edge and H11 to H6 west to east along the north edge, so the lanes nearest an edge feed the macros nearest the equalizer. The first placement with H0 to H5 in the north row put each half of the equalizer on the far side of its own pins. The two rows halve the span of the sweep tree against one row along the long axis. Macros are placed R0, on the M4 track grid, with a 1.5 um halo and a pin channel on their west side. The equalizer-to-buffer bus of 128 bits crosses the middle region with one register stage at mid-die.
+
+The floorplan step places the macros by query, and route-3 has them here (lower-left corner in the die, all R0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Master
+     - x (um)
+     - y (um)
+   * - Coefficient store
+     - ``fakeram_256x64``
+     - 27.36
+     - 89.76
+   * - Histograms H0 to H5, south row
+     - ``fakeregfile_64x64``
+     - 54.47, 73.22, 91.97, 110.72, 129.47, 148.22
+     - 1.104
+   * - Histograms H11 to H6, north row
+     - ``fakeregfile_64x64``
+     - 54.47, 73.22, 91.97, 110.72, 129.47, 148.22
+     - 103.728
+   * - Symbol buffer banks 0 and 1
+     - ``fakeregfile_128x64``
+     - 174.264, 201.808
+     - 98.16
+   * - Symbol buffer banks 2 and 3
+     - ``fakeregfile_128x64``
+     - 174.264, 201.808
+     - 1.104
+
+Signal pins sit on M4 on the west and east edges and on M5 on the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - 73 ``rx_`` pins and ``clk_core``
+   * - East
+     - M4
+     - 83 ``llr_`` pins and ``dec_cw_strobe``
+   * - South
+     - M5
+     - 34 ``desc_`` pins
+   * - North
+     - M5
+     - 34 ``ring_`` pins, ``scan_en`` with 16 ``scan_in`` and 16 ``scan_out`` pins, ``rst_core_n``, ``rst_ring_n`` and ``clk_ring``
+
+The integration notes give the order of the pins along each edge.
 
 RTL freeze
 ----------

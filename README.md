@@ -65,3 +65,4 @@ Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with re
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
+| views/ | hand-off abstract (LEF) and timing models (Liberty at SS and FF, late and early), written by `make handoff` from the final database; every sign-off run holds them equal to the rebuilt ones |

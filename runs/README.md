@@ -24,3 +24,5 @@ Studies on existing databases, without a flow run of their own:
 | [rtl_check_1.rst](rtl_check_1.rst) | synthesis settings that keep every RTL register and its name, judged by sign-off's rtl check on the synthesized netlist |
 | [exceptions_1.rst](exceptions_1.rst) | which exception covers which endpoints in each mode |
 | [mutants_2.rst](mutants_2.rst) | the bench's cell_fault run and the survivors left |
+| [handoff_1.rst](handoff_1.rst) | hand-off models without the clock drivers, with the block's derates and early tables, and the read-back at a small top |
+| [handoff_2.rst](handoff_2.rst) | the read-back's flat reference with the port wires, the inputs' slew in place of their driving cell, the Liberty timing checks in the derated model, with which route-2's views read back within 0.37 ps |
