@@ -38,10 +38,15 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# The wire's encoded path, entry by entry. (Its getLength comes back from Tcl as a pointer
+# string, which differs on every call, so it cannot serve as a signature.)
 proc wire_shape {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return "" }
-    return [list [$wire getLength] [$wire count]]
+    set shape {}
+    set entries [$wire count]
+    for {set i 0} {$i < $entries} {incr i} { lappend shape [$wire getOpcode $i] [$wire getData $i] }
+    return $shape
 }
 
 proc signal_nets {} {
