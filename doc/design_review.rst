@@ -61,7 +61,7 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - 48 mW of histogram SRAMs near a single feed point reads about 7% of static drop.
      - medium
      - Each bump feeds the M9 straps under a 16 um pad, and the M8 and M9 pitch over the histogram rows comes from an IR run on the placed floorplan.
-     - IR study 2 in runs/, calibrated against route-1's sign-off figure (2.52% VDD, 2.42% VSS), set the top mesh to 4 um; sign-off ``ir`` on route-2 passes at 1.59% on VDD and 1.01% on VSS
+     - IR study 2 in runs/, calibrated against route-1's sign-off figure (2.52% VDD, 2.42% VSS), set the top mesh to 4 um; sign-off ``ir`` passes at 1.59% on VDD and 1.01% on VSS on route-3, the release run (runs/route_3.rst), as on route-2
    * - 11
      - With a toggle synchronizer, whether the core keeps its configuration after a ring reset depends on how many updates came before.
      - medium
@@ -81,7 +81,7 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - With the macro clock about 40 ps early, about 21 ps of the 50 ps macro hold margin remain at FF.
      - low
      - Hold at the macro inputs is measured at FF after the clock tree and repaired there.
-     - runs/route_1.rst: 1,622 endpoints, most of them SRAM inputs, failed hold at FF after the tree and took 4,717 buffers. With each SRAM's lead chosen from its own input slacks (44 to 160 ps at SS, runs/cts_2.rst), route-2 took 3,370 after the tree and 375 after global routing, and sign-off hold passes at +4.1 ps
+     - runs/route_1.rst: 1,622 endpoints, most of them SRAM inputs, failed hold at FF after the tree and took 4,717 buffers. With each SRAM's lead chosen from its own input slacks (44 to 160 ps at SS, runs/cts_2.rst), route-3, the release run, took 3,370 after the tree and 375 after global routing, its SRAMs sit 49.7 to 143.9 ps ahead of the mean register at SS, and sign-off hold passes at +4.07 ps (runs/route_3.rst)
    * - 15
      - Three short bursts waiting for grants: with a double-buffered parameter bank, C's parameters overwrite A's while A still waits, and A leaves with C's offsets, scale, ONU ID and length, unreported.
      - high

@@ -4,11 +4,11 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run route-2 after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+Run route-2 after routing (route-3, the release run, has the same database), north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
 
 ## Targets
 
-Figures come from run route-2 (runs/route_2.rst): a clean clone of commit cbdd8c0 taken from synthesis to GDS by `make signoff`, and the full `signoff run` with `--record` on its finished database. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run route-3 (runs/route_3.rst): a clean clone of commit bdc0de9 taken from synthesis to GDS, signed off and checked by one uninterrupted `make signoff`, and the release run `signoff run --release` at the release commit e1fd8e8 on its database. Its databases and sign-off figures equal route-2's. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Figures come from run route-2 (runs/route_2.rst): a clean clone of commit cbdd8c
 | BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn and a coupling fault in macro 5 | signoff bench and gatesim (24 of 24) |
 | Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized; 77,988 after routing, taps and fill aside | signoff size |
+| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized (17 macros aside); 77,988 after routing, taps and fill aside | signoff size |
 | Setup in every mode at SS with OCV | met | +9.8 ps worst, every mode at SS, TT and FF | signoff slack |
 | Hold in every mode at SS and FF | met | +4.1 ps worst, every mode at SS, TT and FF | signoff slack |
 | Starting utilization | 54% | 54% at the floorplan, 56.5% final | `make layout-checks` |
@@ -33,7 +33,9 @@ Figures come from run route-2 (runs/route_2.rst): a clean clone of commit cbdd8c
 
 ## Status
 
-Run route-2 ended `SIGNOFF PASS gusset_llr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, on the frozen RTL. It is not yet the one uninterrupted `make signoff` that the block's sign-off asks for: the ECO stage found no limit violated, but added one hold buffer for its 5 ps margin, and the detailed route that this needs did not fit the session, so the run was stopped there and the sign-off and the project's own scripts ran on the finished database, which the ECO would not have changed otherwise. Scan shift, the reset simulation, the SLVT share, the utilization and the IR read-back pass. The clock tree still misses the plan's skew and insertion goals for `clk_core` (listed in signoff/pending). The hand-off views of route-2 follow the pin tables, but read back at a top level their `clk_core` port groups differ from flat timing by 25 to 33 ps, so they are not fit for a top yet (runs/handoff_1.rst). Release 1.0 is not made.
+Release 1.0 is commit e1fd8e8 (tag v1.0). Its run, route-3, is one uninterrupted `make signoff` from a clean clone of bdc0de9, whose flow e1fd8e8 keeps unchanged; it ended `SIGNOFF PASS gusset_llr: 28 passed`, and the release run at e1fd8e8 on the same database ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels`, with the locked limits and the committed views (`rebuilt`) compared. Scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the utilization, the IR read-back and the hand-off read-back (every port group within 0.37 ps of flat timing) pass.
+
+The block is not signed off on the plan's clock tree goals: `make layout-checks` reads `clk_core` skew 77.5 ps against 40 ps and insertion 370.6 ps against 300 ps, so `make signoff` exits non-zero on that check alone. After three attempts the item stands in signoff/pending; the third tree, routed in run route-4, reads 68.9 and 333.5 ps and is not on main. A fresh clone of the release with an empty HOME ran `.ci/run` in 15.2 minutes. Still open: three mutant survivors (26 of 30 caught), the NOR2x1 that drives 112 um to the `desc_ready` port buffer, and the typical-only SRAM views under every layout figure.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 

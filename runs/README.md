@@ -15,6 +15,8 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | cts-2 | c4a21bf, route-1's placed database; gates hung on the tree by arrival, SRAM leads from slack | clock tree repair | +0.3 (after the step's repair) | 0 | +9.7 | not routed | not run | 75,062 cells after the tree | [cts_2.rst](cts_2.rst) |
 | route-2 | cbdd8c0, clean clone: kept registers, 4 um top mesh, scan-out drivers, gates hung by arrival, SRAM leads from slack | GDS, full sign-off on the finished database (ECO stopped in its routing) | +9.8 (sign-off, extracted) | 0 | +4.1 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,633 (56.5%) | [route_2.rst](route_2.rst) |
 | eco-1 | route-1's routed database, ECO stage of d7c931c (two buffers on the scan chain 1 output) | GDS; sign-off electrical, slack, routing and drc | +2.9 (sign-off, extracted) | 0 | +4.6 (sign-off, SS to FF) | not reported (incremental) | 0 router, 0 deck markers | route-1's and 2 buffers | [eco_1.rst](eco_1.rst) |
+| route-3 | bdc0de9, clean clone, one uninterrupted `make signoff`; release 1.0 | GDS, full sign-off, views, read-back, release run | +9.8 (sign-off, extracted) | 0 | +4.1 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,633 (56.5%) | [route_3.rst](route_3.rst) |
+| route-4 | route-3's placement with the cts-3 tree, not on main | GDS, full sign-off (fails only rebuilt) | not read | | not read | 0 | | | [route_3.rst](route_3.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
