@@ -327,11 +327,37 @@ The first IR run on the placed floorplan, with each SRAM at 4 mW, showed that th
 Clock tree
 ----------
 
-``clk_core`` enters at mid-height on the west edge. A BUFx24 right at the pin drives the trunk along the centre line to the root of the tree, which the tree builder puts at the centre of the flops, so the samples' registers at the west edge and the mapper's column at the east edge sit at about the same distance from the root. The tree is BUFx12 in LVT, and clock nets are estimated as M5 wires (19 ohm/um against the platform's 51), which is where they are routed. The four clock gates (trainer, histograms, estimator, BIST controller) are taken off the root before the tree is built. The tree builder builds the ungated tree and each gate's own subtree, and each gate is then hung on the tap of the ungated tree whose arrival lines its flops up with the ungated ones (run record cts-2).
+``clk_core`` enters at mid-height on the west edge, and every register, gate and SRAM of the core is clocked through one trunk and an H. A BUFx24 at the pin drives the trunk along the centre line, 104 um on M6, to a BUFx24 at the core's centre. That buffer drives an H on M6 and M7 to the four quadrants, and in each quadrant the tree builder builds a local tree over that quadrant's ungated flops from a root at their centroid. So the samples' registers beside the pin and the mapper's column at the east edge see the same trunk and the same H, and only the local trees differ. The tree builder moves the driver of each net that it builds to the middle of that net's sinks. In release 1.0 it moved the trunk buffer itself from the pin to the centre, which left the input's driving cell (BUFx2 in the SDC) on 106 um of trunk wire, 58 ps of wire delay and a 117 ps slew at the trunk buffer. Now the trunk buffer drives no net that the builder builds, so it stays at the pin, and each quadrant buffer that the builder would duplicate is taken out after the tree is built.
 
-The SRAM clock pins are taken off before the tree is built, because the tree builder would give the 17 macros a tree of their own. Each SRAM then gets a leaf buffer of its own, first at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. A picosecond of lead at SS is only about half of one at FF, because the tree runs faster there, so the histogram SRAMs, whose inputs come straight from registers, need well over 100 ps at SS. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``. After routing, route-2 measured the buffer banks 55 to 61 ps and the histogram SRAMs 109 to 144 ps ahead of the mean flop arrival at SS, and the tree step needed 3,370 hold buffers where route-1 needed 4,717.
+The figures of the plan, at SS with derates off on the tree step's estimate, are:
 
-After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py``. Run route-1 missed both on ``clk_core`` (89.9 ps and 411.4 ps after routing), because the tree builder balanced the gated branches coarsely, with delay buffers in front of the ungated flops. Route-2, with the gates hung by arrival, still misses them at 77.5 ps and 370.6 ps. Sign-off's own clock checks, the clock slew and the port registers' distance from the mean arrival, pass.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arrival (ps)
+   * - Trunk buffer output, at the pin
+     - 49
+   * - Centre buffer output
+     - 108
+   * - Quadrant roots (after the H)
+     - 124
+   * - Ungated registers
+     - 245 to 272
+   * - Gated registers (estimator, histograms, trainer)
+     - 234 to 270
+
+Clock nets are routed on M5 to M7 (``set_routing_layers -clock``), and the tree step and its repair estimate them with those layers' RC (M6 across, M5 and M7 up and down, 12 to 19 ohm/um), where the platform assumes 51 ohm/um. The trunk, the H and every other clock net that drives only buffers or gates take a non-default rule of double width and double spacing on M5 to M7, which halves their resistance and their coupling to signals. Leaf nets keep the default rule.
+
+The four clock gates come off the port before the tree is built, and the builder builds each gate's subtree. The gates of the estimator (1,950 flops), the histograms (1,248) and the trainer (434) are the kit's ICGx4 in LVT in place of the RTL's ICGx1 in RVT. The cell is the same gate with more drive, and it brings those subtrees level with the ungated tree. The estimator's and the histograms' gates sit beside the centre buffer on the trunk, since their flops lie about the centre. The trainer's flops lie in the west half, so its gate sits where the H turns north and south on that side, and starts on the H. After the tree each gate is moved, if it is more than 5 ps off, to the tap of the ungated tree that lines its flops up with the ungated mean. The histogram flops lie in two rows, north and south of the estimator, and each row gets a local tree of its own under the one gate, so that the builder does not balance the two rows through the middle. A register that the builder leaves on an upper level of its tree is moved down to the nearest net below that drives registers.
+
+The SRAM clock pins are taken off before the tree is built, because the builder would put the 17 macros on a tree of their own. Each SRAM gets a BUFx24 leaf of its own. The histogram SRAMs' inputs come straight from registers beside them, and the SRAMs need 50 ps of hold at every corner, so at FF their clock must lead the registers by about 50 ps, and a picosecond of lead at SS gives only about 0.55 ps at FF because the tree runs faster there. They need 75 to 110 ps of lead at SS, more than any tap of the register tree gives. A second BUFx24 at the pin therefore drives a macro trunk to one BUFx24 under the middle of each histogram row, and those two row nets serve as taps for the histogram and coefficient SRAMs only. Each SRAM's leaf first hangs at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. Where no tap gives that much lead, hold repair pads the SRAM's inputs. The trunk and the H take no SRAM hook-up wire. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``, and each gate's offset in ``clock_gates.txt``.
+
+After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's wildcard for weak cells otherwise bars. Most hold repairs are on scan paths, where a flop's output drives its neighbour's scan input over a few microns, and one delay cell there replaces two or three buffers.
+
+``clk_ring`` enters on the north edge and has its own tree, built by the tree builder from the pin, over the ring node's 459 flops.
+
+Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, measured by ``scripts/check_layout.py`` on the final database with derates off. Release 1.0 missed both on ``clk_core`` (77.5 ps and 370.6 ps, run route-3). Sign-off's own clock checks, the clock slew and the port registers' distance from the mean arrival, apply as well.
 
 Test
 ----

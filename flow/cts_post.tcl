@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::dbu [$block getDbUnitsPerMicron]
-set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx24_ASAP7_75t_L]
 
 # Tap search. A tap is any pin on a net of the ungated tree, and a hook-up wire is estimated at
 # 0.3 ps/um on M5. Hook scripts are sourced inside a procedure, so the procedures below read
@@ -20,8 +20,56 @@ set lead_start 40.0
 set hold_goal [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set setup_reserve 50.0
 
-# A leaf's first delay estimate from its tap: the buffer into two SRAM clock pins (25 fF each)
+# A leaf's first delay estimate from its tap: a BUFx24 into two SRAM clock pins (25 fF each)
 set leaf_delay 35.0
+
+# The tree builder puts a root buffer of its own beside each quadrant buffer and each histogram
+# row buffer, so those come out and the net above drives the builder's roots directly
+foreach name [concat $::gusset_quadrant_nets $::gusset_split_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set above [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        $iterm disconnect
+        $iterm connect $above
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+}
+
+# The tree builder leaves the odd register on a net of its upper levels, a level or two ahead of
+# the rest. Each goes down to the nearest net below that drives registers.
+set lowered 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set children {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend children [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $children] || ![llength $registers]} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 1e12
+        foreach child $children {
+            lassign [[[$child getFirstOutput] getInst] getLocation] child_x child_y
+            set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+            if {$distance < $best_distance} { set best $child; set best_distance $distance }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr lowered
+    }
+}
+utl::info FLW 950 "$lowered registers moved off upper tree levels"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -110,15 +158,37 @@ if {$root_net eq "NULL"} { utl::error FLW 940 "clk_core_root is gone" }
 set ungated_nets [tree_nets $root_net]
 set ungated_flops [flop_clock_pins $ungated_nets]
 
-# Clock gates. Each gate starts on the root net, where its subtree delay is read, and then goes
-# straight onto the tap that brings its flops to the mean of the ungated ones.
+# Clock gates. The tree builder moved each gate to the middle of its flops. A gate whose flops lie
+# about the centre goes back beside the centre buffer, on the trunk, whose arrival there about
+# matches the ungated flops once the gate's subtree is added. The trainer's flops lie in the west
+# half, so its gate sits where the H turns north and south on that side, and starts on the H.
+# The rounds below then move any gate that is off onto a better tap.
+set centre [$block findInst clk_core_centre]
+lassign [$centre getLocation] centre_x centre_y
+set h_net [$block findNet clk_core_h]
 set ::gates [dict create]
+set offset 0
 foreach name $::gusset_clock_gates {
     set inst [$block findInst $name]
     set flops [flop_clock_pins [tree_nets [[$inst findITerm GCLK] getNet]]]
     if {![llength $flops]} { utl::error FLW 941 "no flop below clock gate $name" }
-    [$inst findITerm CLK] connect $root_net
-    dict set ::gates $name [list $flops $root_net]
+    lassign [$inst getLocation] gate_x gate_y
+    incr offset
+    if {abs($gate_x - $centre_x) < 0.25 * [[$block getCoreArea] dx]} {
+        $inst setLocation [expr {$centre_x - round(2.0 * $offset * $::dbu)}] $centre_y
+        set tap $root_net
+    } else {
+        set arm_x $centre_x
+        foreach iterm [$h_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_location $iterm] x
+            if {($x < $centre_x) == ($gate_x < $centre_x)} { set arm_x $x }
+        }
+        $inst setLocation $arm_x $centre_y
+        set tap $h_net
+    }
+    [$inst findITerm CLK] connect $tap
+    dict set ::gates $name [list $flops $tap]
 }
 estimate_parasitics -placement
 
@@ -188,13 +258,35 @@ proc hang_leaf {leaf tap} {
     [$leaf findITerm A] connect [lindex $tap 0]
 }
 
-set taps [tree_taps $ungated_nets]
+# SRAM taps: the two histogram row nets of the macro trunk, and the tree nets that drive
+# registers. The trunk, the H and the other upper nets stay free of SRAM hook-up wires.
+set macro_nets [list [$block findNet clk_core_macros_north] [$block findNet clk_core_macros_south]]
+set sram_nets $macro_nets
+foreach net $ungated_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sram_nets $net
+            break
+        }
+    }
+}
+proc sram_taps {nets inst_name} {
+    set taps [tree_taps $nets]
+    if {![regexp {^u_(hist|coef)} $inst_name]} { return $taps }
+    foreach row {north south} {
+        set row_buffer [[ord::get_db_block] findInst clk_core_macros_$row]
+        set pin [get_pins clk_core_macros_$row/Y]
+        lappend taps [list [[$row_buffer findITerm Y] getNet] [pin_location [$row_buffer findITerm Y]] [slow_arrival $pin]]
+    }
+    return $taps
+}
+
 set leaves [dict create]
 dict for {inst_name pins} $::by_macro {
     set inst [$block findInst $inst_name]
     set target [expr {$slow_mean - $lead_start}]
     lassign [pin_location [$inst findITerm [lindex $pins 0]]] pin_x pin_y
-    set tap [pick_tap $taps $pin_x $pin_y $target $leaf_delay]
+    set tap [pick_tap [sram_taps $sram_nets $inst_name] $pin_x $pin_y $target $leaf_delay]
     if {$tap eq ""} { utl::error FLW 946 "no tree net within $::reach_um um of $inst_name" }
 
     set leaf [odb::dbInst_create $block $leaf_master "${inst_name}_clock_leaf"]
@@ -230,14 +322,13 @@ dict for {inst_name leaf_entry} $leaves {
 # Move each leaf to the tap for its target, with the delay that the leaf showed from its tap,
 # and correct once more
 for {set round 0} {$round < 3} {incr round} {
-    set taps [tree_taps $ungated_nets]
     set changed 0
     dict for {inst_name leaf_entry} $leaves {
         lassign $leaf_entry leaf tap target pin_x pin_y
         set seen [sram_arrival $inst_name slow]
         if {abs($seen - $target) <= 5.0} continue
         set delay [expr {$seen - [slow_arrival [get_pins "[$leaf getName]/A"]]}]
-        set better [pick_tap $taps $pin_x $pin_y $target $delay]
+        set better [pick_tap [sram_taps $sram_nets $inst_name] $pin_x $pin_y $target $delay]
         if {$better eq "" || [lindex $better 0] eq [lindex $tap 0]} continue
         hang_leaf $leaf $better
         dict set leaves $inst_name [list $leaf $better $target $pin_x $pin_y]
@@ -245,6 +336,10 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {!$changed} break
     estimate_parasitics -placement
+}
+
+foreach net $macro_nets {
+    if {[llength [$net getITerms]] < 2} { utl::error FLW 949 "no SRAM hangs on [$net getName]" }
 }
 
 # The leaves load the tree, so the gates are checked once more
@@ -283,12 +378,39 @@ dict for {inst_name leaf_entry} $leaves {
 close $report
 utl::info FLW 947 "[dict size $leaves] SRAM clock leaves placed, leads [format %.1f [tcl::mathfunc::min {*}$leads]] to [format %.1f [tcl::mathfunc::max {*}$leads]] ps at SS"
 
+# Trunk and upper levels at double width and spacing on M5 to M7. These are the clock nets that
+# drive only buffers and gates; leaf nets keep the default rule.
+create_ndr -name clock_upper -width {M5:M7 *2} -spacing {M5:M7 *2}
+set upper_rule [$block findNonDefaultRule clock_upper]
+set upper 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || !([string match BUF* [$master getName]] || [string match ICG* [$master getName]])} {
+            set leaf 1
+            break
+        }
+    }
+    if {$leaf} continue
+    $net setNonDefaultRule $upper_rule
+    incr upper
+}
+utl::info FLW 948 "$upper upper clock nets on the double width and spacing rule"
+
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(GUSSET_CONSTRAINTS)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the flow's wildcard for
+# the weak xp cells bars. Each one does the work of two or three buffers on a scan path.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 detailed_placement

@@ -9,7 +9,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # from their slacks, the constraints again and timing repair (cts_post.tcl). BUFx12 in LVT, the
 # first Vt named, gives the tree.
 export PRE_CTS_TCL = $(GUSSET_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 40 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GUSSET_ROOT)/flow/cts_post.tcl
 
