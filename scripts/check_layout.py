@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a finished gusset_llr layout to the Vt mix, clock tree and supply feed goals."""
+"""Hold a finished gusset_llr layout to the Vt mix, clock tree, output driver and supply feed goals."""
 
 import argparse
 import hashlib
@@ -77,6 +77,51 @@ foreach inst [$block getInsts] {
 close $out
 """
 
+# Run by openroad -python, because a wire's length comes back from Tcl as a pointer string
+PORTS_PY = r"""
+import os
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, os.environ["GUSSET_ODB"])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def driver_of(net):
+    found = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    return found[0] if len(found) == 1 else None
+
+
+with open(os.environ["GUSSET_OUT"], "w") as out:
+    for bterm in block.getBTerms():
+        if bterm.getIoType() != "OUTPUT":
+            continue
+        net = bterm.getNet()
+        iterms = list(net.getITerms()) if net else []
+        buffer = iterms[0].getInst() if len(iterms) == 1 and iterms[0].isOutputSignal() else None
+        if buffer and not buffer.getMaster().getName().startswith("BUF"):
+            buffer = None
+        if buffer is None:
+            print("PORT", bterm.getName(), "-", "-", "-", "-", "-", "-", file=out)
+            continue
+        input_net = buffer.findITerm("A").getNet()
+        driver = driver_of(input_net)
+        if driver is None:
+            print("PORT", bterm.getName(), buffer.getName(), buffer.getMaster().getName(), "-", "-", "-", "-", file=out)
+            continue
+        (x0, y0), (x1, y1) = centre(driver), centre(buffer)
+        wire = input_net.getWire()
+        length = f"{wire.getLength() / dbu:.3f}" if wire else "-"
+        print("PORT", bterm.getName(), buffer.getName(), buffer.getMaster().getName(), driver.getName(),
+              driver.getMaster().getName(), f"{(abs(x0 - x1) + abs(y0 - y1)) / dbu:.3f}", length, file=out)
+"""
+
 
 # Measurement
 
@@ -117,6 +162,36 @@ def run_openroad(odb, sdc, spef, threads, log):
             tail = "\n".join((run.stdout + run.stderr).splitlines()[-20:])
             raise MeasureError(f"openroad failed on {odb}:\n{tail}")
         return out.read_text()
+
+
+def run_ports(odb, log):
+    with tempfile.TemporaryDirectory() as folder:
+        script = pathlib.Path(folder) / "ports.py"
+        script.write_text(PORTS_PY)
+        out = pathlib.Path(folder) / "ports.txt"
+        env = dict(os.environ, GUSSET_ODB=str(pathlib.Path(odb).resolve()), GUSSET_OUT=str(out))
+        run = subprocess.run(["openroad", "-python", "-no_splash", "-exit", str(script)],
+                             env=env, capture_output=True, text=True, cwd=ROOT)
+        if log:
+            pathlib.Path(log).with_suffix(".ports.log").write_text(run.stdout + run.stderr)
+        if run.returncode != 0 or not out.exists():
+            tail = "\n".join((run.stdout + run.stderr).splitlines()[-20:])
+            raise MeasureError(f"openroad -python failed on {odb}:\n{tail}")
+        return out.read_text()
+
+
+def parse_ports(text):
+    ports = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) != 8 or fields[0] != "PORT":
+            raise MeasureError(f"unparsed line: {line}")
+        name, buffer, buffer_master, driver, master, distance, wire = (None if value == "-" else value for value in fields[1:])
+        ports[name] = {"buffer": buffer, "buffer_master": buffer_master, "driver": driver, "master": master,
+                       "distance_um": float(distance) if distance else None, "wire_um": float(wire) if wire else None}
+    if not ports:
+        raise MeasureError("no output ports in the database")
+    return ports
 
 
 def vt_of(master):
@@ -260,6 +335,10 @@ def measure(args):
         figures |= parse_measured(run_openroad(args.odb, args.sdc, args.spef, args.threads, args.log))
     except MeasureError as error:
         figures["errors"].append(str(error))
+    try:
+        figures["ports"] = parse_ports(run_ports(args.odb, args.log))
+    except MeasureError as error:
+        figures["errors"].append(str(error))
     if args.signoff_report:
         try:
             figures["feed_points"] = feed_points(args.odb, args.config)
@@ -366,6 +445,40 @@ def judge_clocks(table, figures, goals):
                   f"{macro['clock']}, arrival {macro['arrival_ps']:.1f} ps")
 
 
+def strength_of(master):
+    """Drive strength from an ASAP7 name: NOR2x1 1, NAND2xp5 0.5, BUFx12f 12; 0 when it has none."""
+    found = re.search(r"x(\d*)(?:p(\d+))?f?_", master)
+    if not found or not (found.group(1) or found.group(2)):
+        return 0.0
+    return float(found.group(1) or 0) + (float(f"0.{found.group(2)}") if found.group(2) else 0.0)
+
+
+def judge_ports(table, figures, goals):
+    ports = figures.get("ports")
+    if not ports:
+        table.missing("output port drivers", "no output ports read")
+        return
+    strong = goals["port_driver_strength_min"]
+    reach = goals["port_driver_wire_um_max"]
+    goal = f"x{strong:g} or <= {reach:g} um"
+    for name, port in sorted(ports.items()):
+        what = f"{name} last driver"
+        if not port.get("buffer"):
+            table.row("FAIL", what, "no port buffer", goal, "no single BUF drives the port net")
+            continue
+        if not port.get("driver") or not number(port.get("distance_um")):
+            table.row("FAIL", what, "no driver", goal, f"nothing drives the input of {port['buffer']}")
+            continue
+
+        # The routed wire where there is one, else the distance between the two cells
+        routed = number(port.get("wire_um"))
+        length = port["wire_um"] if routed else port["distance_um"]
+        detail = f"{port['driver']} to {port['buffer']}, {port['distance_um']:.1f} um apart"
+        detail += f", {port['wire_um']:.1f} um routed" if routed else ", not routed"
+        ok = strength_of(port["master"]) >= strong or length <= reach
+        table.judge(ok, what, f"{port['master']} {length:.1f} um", goal, detail)
+
+
 def box_holds(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
@@ -421,6 +534,7 @@ def judge(figures, goals, run):
     judge_cells(table, figures, goals)
     judge_utilization(table, figures, goals)
     judge_clocks(table, figures, goals)
+    judge_ports(table, figures, goals)
     judge_ir(table, figures, goals, run)
     return table
 
