@@ -256,7 +256,8 @@ scan-shift-place: $(STAMPS)/place.done
 scan-shift: $(STAMPS)/eco.done
 	python3 scripts/scan_shift.py --odb $(FINAL) --chains $(SCAN_REPORT) --out $(FLOW_BUILD)/scan_shift --threads $(NUM_CORES)
 
-# SLVT share, utilization, clock skew and insertion, and the IR figure of the full sign-off run
+# SLVT share, utilization, clock skew and insertion, output port drivers, and the IR figure of the
+# full sign-off run
 layout-checks: $(STAMPS)/eco.done
 	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(FINAL) --spef $(ECO_RESULTS)/6_final.spef \
 	  --signoff-report $(SIGNOFF_OUT)/gusset_llr/report.json --threads $(NUM_CORES) \

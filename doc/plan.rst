@@ -294,6 +294,8 @@ Signal pins sit on M4 on the west and east edges and on M5 on the north and sout
 
 The integration notes give the order of the pins along each edge.
 
+After global placement every signal port's BUFx2 is moved to its pin, so the wire to the pin hangs behind a buffer that repair can size and split. The cell that drives an output's port buffer stays among its own logic, though, and in route-3 a NOR2x1 drove the 112 um to ``desc_ready``'s buffer. A driver below x4 must therefore reach its port buffer over at most 20 um of wire, which is about where a BUFx4 beside it pays for its own delay (run record ports-1). The placement hook gives a BUFx4 to every such driver more than 15 um away, leaving 5 um for legalisation and routing detours, and ``scripts/check_layout.py`` holds the finished layout to the 20 um.
+
 RTL freeze
 ----------
 

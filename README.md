@@ -26,6 +26,7 @@ Figures come from run route-3 (runs/route_3.rst): a clean clone of commit bdc0de
 | Starting utilization | 54% | 54% at the floorplan, 56.5% final | `make layout-checks` |
 | Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS (runs/ir_vdd.png, runs/ir_vss.png) | signoff ir |
 | SLVT share of cells | at most 35% | 10.4% | `make layout-checks` |
+| Last driver of each output port | x4 or stronger, or at most 20 um of wire to the port buffer | the rebuild of release 1.0 fails on 5 (`desc_ready`, NOR2x1 over 112.1 um, and `llr_data[8]` to `[11]`); run ports-1 passes all 117 after placement, not yet routed | `make layout-checks` |
 | Clock skew and insertion (plan goals 40 ps, 300 ps) | goals | open: clk_core 77.5 ps skew, 370.6 ps insertion; clk_ring 31.9 ps, 167.4 ps | `make layout-checks` |
 | DRC and LVS | clean | 0 DRC markers in the 62 windows the deck ran, LVS clean, 0 router violations | signoff drc, lvs, routing |
 | Scan shift through every chain | passes | 16 of 16 chains on the routed netlist | `make scan-shift` |
@@ -35,7 +36,7 @@ Figures come from run route-3 (runs/route_3.rst): a clean clone of commit bdc0de
 
 Release 1.0 is commit e1fd8e8 (tag v1.0). Its run, route-3, is one uninterrupted `make signoff` from a clean clone of bdc0de9, whose flow e1fd8e8 keeps unchanged; it ended `SIGNOFF PASS gusset_llr: 28 passed`, and the release run at e1fd8e8 on the same database ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels`, with the locked limits and the committed views (`rebuilt`) compared. Scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the utilization, the IR read-back and the hand-off read-back (every port group within 0.37 ps of flat timing) pass.
 
-The block is not signed off on the plan's clock tree goals: `make layout-checks` reads `clk_core` skew 77.5 ps against 40 ps and insertion 370.6 ps against 300 ps, so `make signoff` exits non-zero on that check alone. After three attempts the item stands in signoff/pending; the third tree, routed in run route-4, reads 68.9 and 333.5 ps and is not on main. A fresh clone of the release with an empty HOME ran `.ci/run` in 15.2 minutes. Still open: three mutant survivors (26 of 30 caught), the NOR2x1 that drives 112 um to the `desc_ready` port buffer, and the typical-only SRAM views under every layout figure.
+The block is not signed off on the plan's clock tree goals: `make layout-checks` reads `clk_core` skew 77.5 ps against 40 ps and insertion 370.6 ps against 300 ps, so `make signoff` exits non-zero on that check alone. After three attempts the item stands in signoff/pending; the third tree, routed in run route-4, reads 68.9 and 333.5 ps and is not on main. A fresh clone of the release with an empty HOME ran `.ci/run` in 15.2 minutes. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure. The NOR2x1 that drives 112 um to the `desc_ready` port buffer, and four INVx1 that drive 24 to 36 um to the `llr_data[8]` to `[11]` buffers, each get a BUFx4 beside them at placement from commit 7fe5f49 on (run ports-1). That flow has been placed but not routed or signed off, and the committed views are still route-3's.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 
@@ -49,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 

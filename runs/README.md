@@ -17,6 +17,7 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | eco-1 | route-1's routed database, ECO stage of d7c931c (two buffers on the scan chain 1 output) | GDS; sign-off electrical, slack, routing and drc | +2.9 (sign-off, extracted) | 0 | +4.6 (sign-off, SS to FF) | not reported (incremental) | 0 router, 0 deck markers | route-1's and 2 buffers | [eco_1.rst](eco_1.rst) |
 | route-3 | bdc0de9, clean clone, one uninterrupted `make signoff`; release 1.0 | GDS, full sign-off, views, read-back, release run | +9.8 (sign-off, extracted) | 0 | +4.1 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,633 (56.5%) | [route_3.rst](route_3.rst) |
 | route-4 | route-3's placement with the cts-3 tree, not on main | GDS, full sign-off (fails only rebuilt) | not read | | not read | 0 | | | [route_3.rst](route_3.rst) |
+| ports-1 | e978ab1 with a BUFx4 beside weak output drivers far from their port buffers (7fe5f49) | detailed placement | -26.9 | -51 | +10.6 | not routed | not run | 10,145 (54.1%) | [ports_1.rst](ports_1.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
