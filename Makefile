@@ -245,7 +245,7 @@ layout-picture: $(STAMPS)/eco.done
 # Sign-off: the flow to GDS, the signoff command, and the project's own scripts
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff scan-shift scan-shift-place layout-checks handoff
+.PHONY: signoff scan-shift scan-shift-place layout-checks clock-levels handoff
 
 # Shift through every chain, of the placed netlist in CI and of the routed one at sign-off
 SCAN_REPORT = $(FLOW_BUILD)/reports/asap7/gusset_llr/base/scan_chains.txt
@@ -263,6 +263,13 @@ layout-checks: $(STAMPS)/eco.done
 	  --report $(FLOW_BUILD)/reports/check_layout.txt
 	GUSSET_BUILD=$(build_dir) GUSSET_LAYOUT_ODB=$(abspath $(FINAL)) GUSSET_LAYOUT_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	  python3 -m pytest -q -rs tests/test_check_layout.py
+
+# Clock path of the earliest and latest registers and of an SRAM of each kind, stage by stage, and
+# the clock wiring by layer, on the final database against the tree database as the tree step saw it
+clock-levels: $(STAMPS)/eco.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/clock_levels.py --odb $(FINAL) --spef $(ECO_RESULTS)/6_final.spef \
+	  --label final --pick 3 --against $(RESULTS)/4_cts.odb --against-clock-rc M5 --against-label "tree step" \
+	  --threads $(NUM_CORES) --json $(FLOW_BUILD)/reports/clock_levels.json --report $(FLOW_BUILD)/reports/clock_levels.txt
 
 signoff: $(STAMPS)/eco.done
 	$(MAKE) --no-print-directory handoff

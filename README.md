@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
