@@ -93,11 +93,14 @@ proc tree_cell {inst} {
 }
 
 # Wire length of a net per layer from its routed wire. Each path restarts the running point;
-# a junction path begins with the junction's own point, and a via keeps the point.
+# a junction path begins with the junction's own point, and a via keeps the point. One decoder
+# serves every net, because a decoder deleted from Tcl leaves its command behind, and a new
+# one at the same address then frees the live object (heap corruption in openroad).
+set ::decoder [odb::dbWireDecoder]
 proc wire_lengths {wire} {
     set lengths [dict create]
     set vias 0
-    set decoder [odb::dbWireDecoder]
+    set decoder $::decoder
     $decoder begin $wire
     set layer ""
     set last ""
@@ -119,7 +122,6 @@ proc wire_lengths {wire} {
             set layer [[$decoder getLayer] getName]
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return [list $lengths $vias]
 }
 
@@ -311,7 +313,8 @@ foreach name $sinks {
         }
         lassign [net_length $net] length length_kind
         emit STAGE $index $level {*}$head $out_edge [arrival $out_pin $out_edge] [slew $out_pin $out_edge] [net_name $net] \
-            [load_count $net] $length $length_kind [sta::Net_capacitance [sta::find_net [$net getName]] $::scene max]
+            [load_count $net] $length $length_kind [sta::Net_capacitance [sta::find_net [$net getName]] $::scene max] \
+            [sta::Net_wire_capacitance [sta::find_net [$net getName]] $::scene max]
         incr level
     }
     incr index
@@ -478,7 +481,7 @@ def parse_levels(text):
                                        "stages": []})
             elif kind == "STAGE":
                 (index, level, name, master, x, y, in_pin, in_edge, in_arrival, in_slew, out_pin, out_edge, out_arrival,
-                 out_slew, net, loads, length, length_kind, cap) = fields
+                 out_slew, net, loads, length, length_kind, cap, wire_cap) = fields
                 stages = found["sinks"][int(index)]["stages"]
                 if int(level) != len(stages):
                     raise ValueError("stage out of order")
@@ -489,7 +492,8 @@ def parse_levels(text):
                                "in_slew_ps": None if port else timing(in_slew, scale, in_pin),
                                "out_pin": out_pin, "out_edge": out_edge, "out_ps": timing(out_arrival, scale, out_pin),
                                "out_slew_ps": timing(out_slew, scale, out_pin), "net": net, "loads": int(loads),
-                               "net_um": float(length), "net_length": length_kind, "load_ff": float(cap) * 1e15})
+                               "net_um": float(length), "net_length": length_kind, "load_ff": float(cap) * 1e15,
+                               "wire_ff": float(wire_cap) * 1e15})
             elif kind == "NET":
                 name, tree, sinks, dummies, other, hpwl, source, layers, vias, guides = fields
                 lengths = {}
@@ -632,13 +636,13 @@ def describe(found):
 
 def stage_rows(sink):
     rows = [["lvl", "instance", "master", "x um", "y um", "in ps", "out ps", "cell ps", "wire ps", "net um", "loads",
-             "load fF", "out slew"]]
+             "load fF", "wire fF", "out slew"]]
     for level, stage in enumerate(sink["stages"]):
         rows.append([level, stage["instance"], stage["master"], f"{stage['x_um']:.1f}", f"{stage['y_um']:.1f}",
                      ps(stage["in_ps"]), ps(stage["out_ps"]), ps(stage["cell_ps"]), ps(stage["wire_ps"]),
                      f"{stage['net_um']:.1f}{'' if stage['net_length'] == 'routed' else ' h'}", stage["loads"],
-                     f"{stage['load_ff']:.1f}", ps(stage["out_slew_ps"])])
-    rows.append(["", sink["pin"], sink["master"], "", "", ps(sink["arrival_ps"]), "", "", "", "", "", "", ps(sink["slew_ps"])])
+                     f"{stage['load_ff']:.1f}", f"{stage['wire_ff']:.1f}", ps(stage["out_slew_ps"])])
+    rows.append(["", sink["pin"], sink["master"], "", "", ps(sink["arrival_ps"]), "", "", "", "", "", "", "", ps(sink["slew_ps"])])
     return rows
 
 
@@ -685,7 +689,9 @@ def wiring_lines(found):
 def result_text(found):
     summary = register_summary(found)
     lines = [f"{found['clock']} clock levels: {found['label']}", f"database   {found['odb']}", f"SDC        {found['sdc']}",
-             f"parasitics {describe(found)}", "slow corner libraries, derates off, clocks propagated, late rise arrivals", ""]
+             f"parasitics {describe(found)}", "slow corner libraries, derates off, clocks propagated, late rise arrivals",
+             "The port's wire delay includes the driving cell that the SDC sets on it. Net lengths marked h are "
+             "half-perimeters, the others routed.", ""]
     if "insertion_ps" in summary:
         lines.append(f"{summary['registers']} registers: insertion {summary['insertion_ps']:.1f} ps at {summary['latest']}, "
                      f"skew {summary['skew_ps']:.1f} ps (earliest {summary['earliest_ps']:.1f} ps at {summary['earliest']}), "
@@ -699,7 +705,7 @@ def result_text(found):
     for index, sink in enumerate(found["sinks"]):
         cells, wires = totals(sink)
         lines += ["", f"Sink {index + 1}: {sink['pin']} ({sink['master']}, {roles[sink['pin']]})"]
-        lines += columns(stage_rows(sink), right={0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12})
+        lines += columns(stage_rows(sink), right={0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13})
         lines.append(f"cells {cells:.1f} ps, wires {wires:.1f} ps, arrival {sink['arrival_ps']:.1f} ps, "
                      f"{len(sink['stages']) - 1} cells from the port")
     lines += ["", *wiring_lines(found)]
@@ -743,7 +749,7 @@ def comparison_text(left, right):
             raise MeasureError(f"sink {sink['pin']} was not traced in {left['label']}")
         lines += ["", f"Sink {index + 1}: {sink['pin']} ({sink['master']})"]
         rows = [["lvl", "instance", "master", "out L", "out R", "cell L", "cell R", "diff", "wire L", "wire R", "diff",
-                 "um L", "um R", "fF L", "fF R", "slew L", "slew R"]]
+                 "um L", "um R", "fF L", "fF R", "wire fF L", "wire fF R", "slew L", "slew R"]]
         level = 0
         for one, two in pair_stages(other["stages"], sink["stages"]):
             stage = two or one
@@ -755,11 +761,12 @@ def comparison_text(left, right):
                          "" if one is None else f"{one['net_um']:.1f}{'' if one['net_length'] == 'routed' else ' h'}",
                          "" if two is None else f"{two['net_um']:.1f}{'' if two['net_length'] == 'routed' else ' h'}",
                          "" if one is None else f"{one['load_ff']:.1f}", "" if two is None else f"{two['load_ff']:.1f}",
+                         "" if one is None else f"{one['wire_ff']:.1f}", "" if two is None else f"{two['wire_ff']:.1f}",
                          ps(one and one["out_slew_ps"]), ps(two and two["out_slew_ps"])])
             level += 1
         rows.append(["", "sink arrival", "", ps(other["arrival_ps"]), ps(sink["arrival_ps"]), "", "", "", "", "", "",
-                     "", "", "", "", ps(other["slew_ps"]), ps(sink["slew_ps"])])
-        lines += columns(rows, right=set(range(3, 17)) | {0})
+                     "", "", "", "", "", "", ps(other["slew_ps"]), ps(sink["slew_ps"])])
+        lines += columns(rows, right=set(range(3, 19)) | {0})
         cells_left, wires_left = totals(other)
         cells_right, wires_right = totals(sink)
         summary_rows.append([sink["pin"], ps(other["arrival_ps"]), ps(sink["arrival_ps"]),

@@ -26,9 +26,9 @@ GOOD = "\n".join("\t".join(fields) for fields in [
     ["REGISTER", "u_m/clk", "fakeram_256x64", "1", "80.0", "81.0"],
     ["SINK", "0", "u_b/CLK", "SDFHx1_ASAP7_75t_L", "0", "121.0", "20.0"],
     ["STAGE", "0", "0", "clk_core", "port", "0.1", "66.4", "-", "-", "0", "0", "clk_core", "rise", "0.0", "130.0",
-     "clk_core", "1", "105.7", "hpwl", "2.0e-14"],
+     "clk_core", "1", "105.7", "hpwl", "2.0e-14", "1.8e-14"],
     ["STAGE", "0", "1", "trunk", "BUFx24_ASAP7_75t_L", "106.4", "66.3", "trunk/A", "rise", "68.0", "140.0", "trunk/Y",
-     "rise", "120.0", "30.0", "root", "4", "80.0", "routed", "3.0e-14"],
+     "rise", "120.0", "30.0", "root", "4", "80.0", "routed", "3.0e-14", "2.2e-14"],
     ["NET", "clk_core", "1", "0", "0", "0", "105.7", "wire", "M5=100000,M6=7000", "4", "0"],
     ["NET", "root", "0", "4", "1", "0", "80.0", "wire", "M2=30000,M3=60000", "12", "0"],
     ["END"],
@@ -42,6 +42,7 @@ def test_good_records_give_stage_delays():
     assert stages[0]["wire_ps"] == pytest.approx(68.0)
     assert stages[1]["cell_ps"] == pytest.approx(52.0)
     assert stages[1]["wire_ps"] == pytest.approx(1.0)
+    assert stages[1]["wire_ff"] == pytest.approx(22.0)
     table = clock_levels.wiring(found)
     assert table["source"] == "wire"
     assert table["classes"]["upper"]["layers_um"] == {"M5": 100.0, "M6": 7.0}
