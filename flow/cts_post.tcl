@@ -378,9 +378,11 @@ dict for {inst_name leaf_entry} $leaves {
 close $report
 utl::info FLW 947 "[dict size $leaves] SRAM clock leaves placed, leads [format %.1f [tcl::mathfunc::min {*}$leads]] to [format %.1f [tcl::mathfunc::max {*}$leads]] ps at SS"
 
-# Trunk and upper levels at double width and spacing on M5 to M7. These are the clock nets that
-# drive only buffers and gates; leaf nets keep the default rule.
-create_ndr -name clock_upper -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Trunk and upper levels at double spacing on M5 to M7. These are the clock nets that drive only
+# buffers and gates; leaf nets keep the default rule. The width stays at the minimum: the kit's
+# deck forbids an even multiple of it (M5.W.3, M6.W.3, M7.W.3), and the technology's width table
+# allows only five times and more, onto which a via of the minimum width may not land.
+create_ndr -name clock_upper -spacing {M5:M7 *2}
 set upper_rule [$block findNonDefaultRule clock_upper]
 set upper 0
 foreach net [$block getNets] {
@@ -400,7 +402,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule $upper_rule
     incr upper
 }
-utl::info FLW 948 "$upper upper clock nets on the double width and spacing rule"
+utl::info FLW 948 "$upper upper clock nets on the double spacing rule"
 
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
