@@ -9,7 +9,10 @@ source [file join $constraints common.sdc]
 set_case_analysis 0 [get_ports scan_en]
 set bist_select [gusset_registers *u_mbist_ctrl*bist_sel*]
 # BIST mode: the BIST select register holds 1, so the collars drive every SRAM
-set_case_analysis 1 [get_pins -of_objects $bist_select -filter "direction == output"]
+foreach pin [get_pins -of_objects $bist_select -filter "direction == output"] {
+    # The flop keeps only QN after the scan swap (DFFHQN before it), which carries the inverse
+    set_case_analysis [expr {[get_property $pin lib_pin_name] ne "QN"}] $pin
+}
 
 # Port budgets (interface budgets of the specification)
 set rx_input 385
