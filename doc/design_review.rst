@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, and row 20 from the first placement runs.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, worked by a reviewer who had not written it, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,53 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - medium
      - The rows follow the lanes: H0 to H5 in the south row and H11 to H6 in the north row, so the lanes nearest an edge feed the macros nearest the equalizer.
      - Placement runs place-2 and place-3 (runs/hist_rows.rst)
+   * - 21
+     - The clock rule of double width and double spacing on M5 to M7 draws 0.048 um on M5 and 0.064 um on M6 and M7. Both are even multiples of the minimum width, which the kit's deck forbids (M5.W.3, M6.W.3, M7.W.3), and neither is in the technology's width table (0.024, 0.12, 0.216 um on M5). The router's own checker reads only part of that table, so a clean route would not show it.
+     - high
+     - The upper clock nets keep the minimum width and take double spacing only. A wider wire would have to be five times the minimum, onto which a minimum via may not land.
+     - Run route-5: sign-off drc and routing
+   * - 22
+     - SRAM input hold at FF. Histogram SRAM 0's ``wdata_in[5]`` gets its data 44 ps after its register's clock at FF, and the SRAM needs 50 ps of hold, so its clock must lead that register by at least 31 ps at FF for zero slack and 45 ps for the step's goal. The macro trunk (pin, row buffer, leaf) gives a lead of only 34 to 60 ps at SS, about 22 to 38 ps at FF, not the 75 to 110 ps that the plan asks.
+     - medium
+     - No change to the tree. The step hangs each leaf where its lead comes nearest the goal, and hold repair pads the inputs that stay short. The plan now says so and gives the leads that route-5 built.
+     - Run route-5: ``sram_clocks.txt``, sign-off hold at FF
+   * - 23
+     - The BIST select case analysis sits on the select flop's only output, QN, which carries the inverse. With func's 0 on it, every timed path to histogram SRAM 0's ``wdata_in[5]`` starts at the BIST controller, and with mbist's 1 none does, so each mode timed the other's collar traffic.
+     - medium
+     - The case value on that pin is inverted where the pin is QN (constraints func and mbist). On release 1.0's final database func now times no path from the BIST controller to that pin, and mbist does.
+     - Run route-5: sign-off slack, constrained and exceptions in func and mbist
+   * - 24
+     - No tap lies between the trunk at the centre (about 62 ps at SS) and the centre buffer's output (108 ps), so a gate whose subtree needs a start in between stays up to 20 ps early or lands up to 25 ps late. The two histogram rows' trees are never balanced against each other.
+     - low
+     - No change. Each gate's offset from the ungated mean is reported, and the skew goal is measured over all registers, both rows included.
+     - Run route-5: ``clock_gates.txt``, ``make layout-checks``
+   * - 25
+     - The BIST controller's clock gate (19 flops) has no size, place or start tap in the plan.
+     - low
+     - The plan now gives them: the RTL's ICGx1, beside the centre buffer on the trunk, then moved to the tap that lines its flops up with the ungated mean.
+     - Run route-5: ``clock_gates.txt``, sign-off in mbist
+   * - 26
+     - The gates of the estimator, histograms and trainer become ICGx4 in LVT in the layout. Equivalence proves a gate as an enable with ``scan_en`` at 0, so a miswired test enable would pass it. The enable's setup at the gate falls from 64 to 75 ps to 47 to 56 ps and leaves about 650 ps of slack.
+     - none
+     - No change. The scan shift simulation runs on the final netlist with the gates' own models.
+     - Run route-5: ``make scan-shift``, sign-off equiv and rtl
+   * - 27
+     - A scan hop from a gated flop to an ungated one at FF has about -9 ps of hold slack before repair, and the ring chain about the same. No lockup is needed, because no chain mixes the two clocks and skew is far below half the shift period.
+     - none
+     - Hold repair pads such hops, with delay cells.
+     - Run route-5: sign-off hold in shift at FF
+   * - 28
+     - The integration notes give the insertion only at SS, while the port budgets have a minimum of 0, so a top-level path that scales otherwise between corners has no margin.
+     - low
+     - The integration notes give the insertion at SS and FF from the same run.
+     - Run route-5: ``make handoff``, ``make handoff-readback``
+   * - 29
+     - The plan measures the clock goals with derates off, and the integration notes quoted 370.6 and 77.5 ps without saying so.
+     - low
+     - Both say the conditions: SS, late rise, OCV derates off, the extracted final database, ``scripts/check_layout.py``.
+     - ``make layout-checks``
+   * - 30
+     - ``clk_core`` and the 34 SRAM clock pins are M4 squares below the M5 to M7 clock layers, so each is reached by a V4 with an M4 patch.
+     - low
+     - No change.
+     - Run route-5: routing with 0 markers

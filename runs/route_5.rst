@@ -1,0 +1,187 @@
+route-5: the core clock tree built for the outline (release 1.1)
+================================================================
+
+Release 1.0 (commit e1fd8e8, run route-3) met sign-off but missed the plan's clock goals on
+``clk_core``: 77.5 ps of skew and 370.6 ps of insertion on the final database, with 3,370 hold
+buffers from the tree step and 375 from global route. This record measures where release 1.0's
+insertion came from, describes the tree that replaced it (cts-4, judged at the tree step and at
+global route on release 1.0's placement), and gives route-5, one ``make signoff`` of the new flow
+from a clean clone.
+
+Release 1.0's tree, stage by stage
+----------------------------------
+
+We rebuilt release 1.0 from commit e978ab1 (its flow unchanged from e1fd8e8) with ``make eco
+NUM_CORES=12``. Its routed database equals route-3's (``5_2_route`` sha1 bc812b44f2967918ce56),
+and ``make clock-levels`` (``scripts/clock_levels.py``) read it at SS with derates off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Insertion (ps)
+     - Skew (ps)
+     - Mean (ps)
+   * - Tree step (4_cts), clock wires estimated as M5
+     - 412.4
+     - 98.1
+     - 366.2
+   * - Tree step, the platform's clock wire RC (51 ohm/um)
+     - 467.1
+     - 142.1
+     - 388.8
+   * - Final (eco/6_final), extracted
+     - 370.6
+     - 77.5
+     - 337.3
+
+So release 1.0's own tree did not grow between the tree step and the final database. It shrank,
+because the extracted wire capacitance is about 0.12 fF/um where the M5 estimate takes 0.17, and
+every cell then drives a lighter load. The figures of 53.4 ps and 235.0 ps that run cts-2 gave
+came from another placement (route-1's) and are no measure of release 1.0's tree.
+
+The latest register, ``u_ffe.samples_in[66]`` beside the west pin, shows where the time went
+(late rise at SS, derates off, tree step on the M5 estimate against the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place (um)
+     - Cell, tree / final (ps)
+     - Wire, tree / final (ps)
+   * - Port, the SDC's BUFx2, to the trunk buffer
+     - 0, 66
+     - 
+     - 68.0 / 58.3
+   * - ``clk_core_trunk`` BUFx24
+     - 106, 66
+     - 53.5 / 50.7
+     - 2.8 / 2.2
+   * - ``clkbuf_0_clk_core_root`` BUFx24
+     - 106, 66
+     - 38.5 / 35.5
+     - 6.6 / 3.9
+   * - Four BUFx12 levels
+     - 70 to 45, 65 to 110
+     - 153.0 / 144.0
+     - 38.3 / 33.7
+   * - ``clkbuf_leaf_156`` BUFx12
+     - 5, 118
+     - 42.9 / 41.1
+     - 0.7 / 1.3
+   * - Arrival at the register
+     - 
+     - 
+     - 404.2 / 370.6
+
+The trunk buffer, which ``cts_pre.tcl`` puts at the west pin, sits at the core's centre in both
+databases. The tree builder moves the driver of every net that it builds to the middle of that
+net's sinks, and ``clk_core_root`` was such a net. The input's driving cell then drives 106 um of
+trunk wire (58.3 ps of wire and a 117 ps slew at the trunk buffer, which then takes 50.7 ps), so
+109 ps pass before the tree's root. Below it come six buffer levels of 34 to 43 ps each. A
+register beside the pin is clocked through the centre and back, and the last level's net runs 42
+um to it.
+
+Clock wire length by layer in release 1.0, all 1,053 ``clk_core`` nets, in um (global-route
+guides, and routed wires of the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - Guides, all nets
+     - 6,024
+     - 4,829
+     - 3,825
+     - 3,588
+     - 837
+     - 9
+     - 19,112
+   * - Routed, all nets
+     - 5,726
+     - 5,603
+     - 3,939
+     - 3,411
+     - 840
+     - 11
+     - 19,529
+   * - Routed, the 157 nets above the leaves
+     - 34
+     - 185
+     - 3,494
+     - 3,379
+     - 598
+     - 10
+     - 7,700
+
+The platform gives clock nets M4 to M7 already, and the nets above the leaves were routed there.
+The leaf nets ran on M2 and M3, but they are short, and their wire delay was 1.3 ps or less on the
+traced paths. Routed clock wire is 25% over its half-perimeter on the upper nets, and routing
+followed the guides.
+
+The new tree, judged at the tree step (cts-4)
+---------------------------------------------
+
+Each trial below ran on release 1.0's placed database, either through the tree builder alone in a
+scratch session (ungated registers only) or through ``make cts`` with its repair. Arrivals are
+late rise at SS with derates off and clock wires estimated on M5 to M7, as the tree step now
+estimates them. The design is in the plan's clock tree section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Registers (ps)
+     - What it decided
+   * - Trunk buffer at the pin, centre buffer, H to four quadrant buffers, a local tree under each
+     - 262.8 to 299.5 (ungated)
+     - The builder put its own root buffer 0.5 um from each quadrant buffer, a stage of 27 to 36 ps
+       for nothing. The quadrant buffers come out after the tree.
+   * - Quadrant buffers taken out
+     - 238.2 to 274.9 (ungated)
+     - 
+   * - Sink clusters of at most 30 um and buffers every 40 um in the local trees
+     - 223.5 to 251.9 (ungated)
+     - The builder's settings. Its level balancing and a BUFx24 for the tree levels changed less
+       than 8 ps.
+   * - Full tree step: gates and SRAM leaves hung by the old rules
+     - mean 336.6
+     - Leaves and gates hooked onto the trunk and the H from up to 80 um away and slowed all of
+       it; 5,060 hold buffers. The trunk and the H now take no SRAM leaf, and the gates sit at
+       the centre or at the H's west arm.
+   * - Gates at the centre on the trunk, ICGx1 against ICGx4
+     - estimator 262.8 against 238.8
+     - The three large gated trees use ICGx4.
+   * - One macro trunk net to all 13 SRAM leaves
+     - SRAM leaves at 181 ps slew
+     - One BUFx24 under each histogram row.
+   * - Histogram rows in one tree, then split
+     - histogram flops 171.3 to 271.6, then 210.1 to 260.9
+     - One tree per row, and the one register that the builder left on an upper level moved down:
+       236.2 to 253.3.
+   * - Hold repair with the HB delay cells
+     - 
+     - 3,362 hold cells fell to 1,763 at the same hold slack.
+
+The last tree step before route-5 read 233.9 to 272.1 ps (38.2 ps of skew), with 1,757 hold
+cells. Global route on it, still with the double-width rule, had no overflow, used M5 to 5.9%,
+M6 to 10.7% and M7 to 0.1%, and added 127 hold buffers.
+
+Most hold repairs are on scan paths. Of the 1,094 launch and capture pairs joined by a hold
+buffer after the tree step, half have the capture clock less than 6.6 ps later than the launch
+clock at SS, and 252 have it earlier. These paths fail hold with no skew at all, since a flop's
+output reaches its neighbour's scan input over a few microns at FF, so a better tree removes few
+of them and a delay cell does the work of two or three buffers there.
+
+The double-width rule was dropped before route-5. The kit's deck forbids a width that is an even
+multiple of the minimum on M5 to M7 (M5.W.3, M6.W.3, M7.W.3, which sign-off does not count among
+the stock rules), and the technology's width table allows only five times the minimum and more.
+The upper clock nets take double spacing only.
