@@ -142,11 +142,16 @@ class MeasureError(Exception):
     pass
 
 
-def run_openroad(odb, sdc, spef, threads, log):
+def present_library_files():
     libs = library_files()
     missing = [lib for lib in libs if not pathlib.Path(lib).is_file()]
     if missing:
         raise MeasureError(f"missing Liberty: {', '.join(missing)}")
+    return libs
+
+
+def run_openroad(odb, sdc, spef, threads, log):
+    libs = present_library_files()
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "measure.tcl"
         script.write_text(MEASURE_TCL)

@@ -406,10 +406,7 @@ def run_openroad(setup, sinks, pick, clock, threads, log):
     for key in ("odb", "sdc", "spef"):
         if setup[key]:
             need_file(setup[key], {"odb": "database", "sdc": "SDC", "spef": "SPEF"}[key])
-    libs = check_layout.library_files()
-    missing = [lib for lib in libs if not pathlib.Path(lib).is_file()]
-    if missing:
-        raise MeasureError(f"missing Liberty: {', '.join(missing)}")
+    libs = check_layout.present_library_files()
     with tempfile.TemporaryDirectory() as folder:
         script = pathlib.Path(folder) / "levels.tcl"
         script.write_text(LEVELS_TCL)

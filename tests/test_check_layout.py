@@ -72,16 +72,21 @@ def test_sources_off_the_bumps_fail():
     assert any(re.match(r"INFO\s+VDD IR drop\s+1\.32%", line) for line in rows(run.stdout, "INFO"))
 
 
-# About a minute on the routed database at four threads
-@pytest.mark.skipif(not ODB.exists(), reason=f"needs a database with a clock tree at {ODB}")
-def test_low_slvt_goal_fails_on_database(tmp_path):
+# The check on the database with some goals tightened
+def check_with_goals(tmp_path, **changes):
     goals = json.loads((ROOT / "scripts" / "layout_goals.json").read_text())
-    goals["slvt_share_pct_max"] = 5.0
+    goals.update(changes)
     (tmp_path / "goals.json").write_text(json.dumps(goals))
     options = ["--odb", str(ODB), "--goals", str(tmp_path / "goals.json"), "--threads", "4"]
     if SPEF.exists():
         options += ["--spef", str(SPEF)]
-    run = check(*options, timeout=300)
+    return check(*options, timeout=300)
+
+
+# About a minute on the routed database at four threads
+@pytest.mark.skipif(not ODB.exists(), reason=f"needs a database with a clock tree at {ODB}")
+def test_low_slvt_goal_fails_on_database(tmp_path):
+    run = check_with_goals(tmp_path, slvt_share_pct_max=5.0)
     assert run.returncode == 1, run.stdout + run.stderr
     line = next((line for line in rows(run.stdout, "FAIL") if re.match(r"FAIL\s+SLVT share\s", line)), None)
     assert line, run.stdout + run.stderr
@@ -92,14 +97,7 @@ def test_low_slvt_goal_fails_on_database(tmp_path):
 # About a minute on the routed database at four threads
 @pytest.mark.skipif(not ODB.exists(), reason=f"needs a database with a clock tree at {ODB}")
 def test_tight_port_goal_fails_on_database(tmp_path):
-    goals = json.loads((ROOT / "scripts" / "layout_goals.json").read_text())
-    goals["port_driver_strength_min"] = 100
-    goals["port_driver_wire_um_max"] = 0.0
-    (tmp_path / "goals.json").write_text(json.dumps(goals))
-    options = ["--odb", str(ODB), "--goals", str(tmp_path / "goals.json"), "--threads", "4"]
-    if SPEF.exists():
-        options += ["--spef", str(SPEF)]
-    run = check(*options, timeout=300)
+    run = check_with_goals(tmp_path, port_driver_strength_min=100, port_driver_wire_um_max=0.0)
     assert run.returncode == 1, run.stdout + run.stderr
     ports = [line for line in run.stdout.splitlines() if re.match(r"\w+\s+\S+ last driver\s", line)]
     assert any(re.match(r"FAIL\s+desc_ready last driver\s", line) for line in ports), run.stdout
