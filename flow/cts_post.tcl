@@ -274,8 +274,8 @@ proc sram_taps {nets inst_name} {
     set taps [tree_taps $nets]
     if {![regexp {^u_(hist|coef)} $inst_name]} { return $taps }
     foreach row {north south} {
-        set row_buffer [[ord::get_db_block] findInst clk_core_macros_$row]
-        set pin [get_pins clk_core_macros_$row/Y]
+        set row_buffer [[ord::get_db_block] findInst clk_core_row_$row]
+        set pin [get_pins clk_core_row_$row/Y]
         lappend taps [list [[$row_buffer findITerm Y] getNet] [pin_location [$row_buffer findITerm Y]] [slow_arrival $pin]]
     }
     return $taps

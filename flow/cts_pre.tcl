@@ -50,10 +50,12 @@ foreach iterm [$port_net getITerms] {
         lappend ::gusset_clock_gates [[$iterm getInst] getName]
         $iterm disconnect
         # The RTL's ICGx1 in RVT takes 50 ps into the estimator's, the histograms' and the trainer's
-        # trees. The x4 in LVT is the same gate and brings those trees level with the ungated one.
-        # The BIST controller's 19 flops keep the x1.
-        if {[[$iterm getInst] getName] in {u_est.u_gate.u_icg u_hist.u_gate.u_icg u_ffe.u_trainer.u_gate.u_icg}} {
-            [$iterm getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+        # trees. The same gate in LVT, x4 for the trainer's gate at the H's west arm and x2 for the
+        # two at the centre, brings those trees level with the ungated one (run route-5). The BIST
+        # controller's 19 flops keep the x1.
+        switch [[$iterm getInst] getName] {
+            u_ffe.u_trainer.u_gate.u_icg { [$iterm getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_L] }
+            u_est.u_gate.u_icg - u_hist.u_gate.u_icg { [$iterm getInst] swapMaster [$db findMaster ICGx2_ASAP7_75t_L] }
         }
     } else {
         lappend loads $iterm
@@ -97,7 +99,8 @@ foreach row {north south} {
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
     }
     set row_y [expr {[tcl::mathfunc::min {*}$pins] - 4.0 * $dbu}]
-    clock_buffer clk_core_macros_$row [expr {$sum_x / [llength $pins]}] $row_y $macro_trunk [clock_net clk_core_macros_$row]
+    # The buffer and its net must not share a name, or a SPEF's node names read as the buffer's pins
+    clock_buffer clk_core_row_$row [expr {$sum_x / [llength $pins]}] $row_y $macro_trunk [clock_net clk_core_macros_$row]
 }
 clock_buffer clk_core_trunk [expr {[$core xMin] + 2.0 * $dbu}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $port_net $root_net
