@@ -353,7 +353,7 @@ Clock nets are routed on M5 to M7 (``set_routing_layers -clock``), and the tree 
 
 The four clock gates come off the port before the tree is built, and the builder builds each gate's subtree. The gates of the estimator (1,950 flops) and the histograms (1,248) are the kit's ICGx2 in LVT, and the trainer's (434) is ICGx4 in LVT, in place of the RTL's ICGx1 in RVT. The cell is the same gate with more drive, and it brings those subtrees level with the ungated tree. No tap lies between the trunk at the centre and the centre buffer's output, so the size of the gate is the trim: with ICGx4 at the centre, run route-5 clocked the estimator's and the histograms' flops 12 to 19 ps ahead of the ungated ones. The BIST controller's 19 flops keep the RTL's ICGx1. The gates of the estimator, the histograms and the BIST controller sit beside the centre buffer on the trunk, since their flops lie about the centre. The trainer's flops lie in the west half, so its gate sits where the H turns north and south on that side, and starts on the H. After the tree each gate is moved, if it is more than 5 ps off, to the tap of the ungated tree that lines its flops up with the ungated mean. The histogram flops lie in two rows, north and south of the estimator, and each row gets a local tree of its own under the one gate, so that the builder does not balance the two rows through the middle. A register that the builder leaves on an upper level of its tree is moved down to the nearest net below that drives registers.
 
-The SRAM clock pins are taken off before the tree is built, because the builder would put the 17 macros on a tree of their own. Each SRAM gets a BUFx24 leaf of its own. The histogram SRAMs' inputs come straight from registers beside them, and the SRAMs need 50 ps of hold at every corner, so at FF their clock must lead the registers by about 50 ps, and a picosecond of lead at SS gives only about 0.55 ps at FF because the tree runs faster there. They need 75 to 110 ps of lead at SS, more than any tap of the register tree gives. A second BUFx24 at the pin therefore drives a macro trunk to one BUFx24 under the middle of each histogram row, and those two row nets serve as taps for the histogram and coefficient SRAMs only. Each SRAM's leaf first hangs at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. Where no tap gives that much lead, hold repair pads the SRAM's inputs. The trunk and the H take no SRAM hook-up wire. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``, and each gate's offset in ``clock_gates.txt``.
+The SRAM clock pins are taken off before the tree is built, because the builder would put the 17 macros on a tree of their own. Each SRAM gets a BUFx24 leaf of its own. The histogram SRAMs' inputs come straight from registers beside them, and the SRAMs need 50 ps of hold at every corner, so at FF their clock must lead the registers by about 50 ps, and a picosecond of lead at SS gives only about 0.55 ps at FF because the tree runs faster there. They need 75 to 110 ps of lead at SS, more than any tap of the register tree gives. A second BUFx24 at the pin therefore drives a macro trunk to one BUFx24 under the middle of each histogram row. The row buffers' outputs are taps for the histogram and coefficient SRAMs, and every SRAM may also hang on a pin of a row net within reach, which is where the symbol buffers' leaves end up. Each SRAM's leaf first hangs at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. Where no tap gives that much lead, hold repair pads the SRAM's inputs. The trunk and the H take no SRAM hook-up wire. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``, and each gate's offset in ``clock_gates.txt``.
 
 After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's wildcard for weak cells otherwise bars. Most hold repairs are on scan paths, where a flop's output drives its neighbour's scan input over a few microns, and one delay cell there replaces two or three buffers.
 

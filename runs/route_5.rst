@@ -185,3 +185,70 @@ The double-width rule was dropped before route-5. The kit's deck forbids a width
 multiple of the minimum on M5 to M7 (M5.W.3, M6.W.3, M7.W.3, which sign-off does not count among
 the stock rules), and the technology's width table allows only five times the minimum and more.
 The upper clock nets take double spacing only.
+
+route-5
+-------
+
+route-5 is ``make signoff NUM_CORES=12 SIGNOFF_CORES=13`` in a clean clone of commit 784709f,
+started at 20:37 and stopped at 21:38 during ``make handoff``, before the sign-off run. Synthesis
+to the final database took 60 minutes (detailed routing 16.6 minutes at 14.9 GB). The ten port
+drive buffers of run ports-1 were in its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (route-3)
+     - route-5
+   * - Tree step, ``clk_core`` (SS, derates off, M5 to M7 estimate)
+     - 412.4 ps insertion, 98.1 ps skew (M5 estimate)
+     - 271.9 ps, 53.3 ps
+   * - Global route overflow
+     - 0
+     - 0 (M5 6.0%, M6 10.9%, M7 0.05% used)
+   * - Hold cells from the tree step, global route and ECO
+     - 3,370 + 375 + 0 = 3,745
+     - 1,759 (all HB4xp67) + 282 + 0 = 2,041
+   * - ``clk_core`` on the final database (``scripts/check_layout.py``)
+     - 370.6 ps insertion, 77.5 ps skew
+     - 271.8 ps insertion, 66.2 ps skew
+   * - ``clk_ring``
+     - 167.4 ps, 31.9 ps
+     - 168.1 ps, 27.7 ps
+   * - Output ports' last drivers
+     - 5 ports break the rule
+     - all 117 pass
+
+Insertion met its goal with 28 ps to spare, and the final database read the same latest
+arrival as the tree step. Skew did not. The arrivals of the final database by group, late rise
+at SS with derates off, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Tree step, min to max (mean)
+     - Final, min to max (mean)
+   * - Ungated, four quadrants
+     - 243.2 to 271.9 (250.7 to 257.1)
+     - 228.8 to 271.8 (238.5 to 248.1)
+   * - Estimator (ICGx4 at the centre)
+     - 233.9 to 245.7 (239.0)
+     - 224.3 to 239.0 (229.9)
+   * - Histograms (ICGx4 at the centre)
+     - 236.1 to 258.4 (244.5)
+     - 220.3 to 243.0 (229.3)
+   * - Trainer (ICGx4 at the H's west arm)
+     - 259.5 to 270.7 (264.7)
+     - 246.7 to 257.8 (253.0)
+
+The estimator's and the histograms' flops came out 12 to 19 ps ahead of the ungated ones, and
+the gate balancing left them there, because no tap lies between the trunk at the centre
+(61 ps) and the centre buffer's output (about 105 ps). The skew also counts the earliest
+register by its early arrival, which at one corner lies 14.8 ps ahead of its late arrival
+(205.5 against 220.3 ps at histogram lane 7's ``done_bin[0][1]``). The latest registers are the
+samples' registers at the west edge, at the end of quadrant 2's longest leaf net.
+
+``make handoff`` then printed STA-1652 for the SPEF of the final database: the row nets of the
+macro trunk had the names of the buffers that drive them, so a node of such a net read as a
+pin of the buffer. No other clock net shares its driver's name.
