@@ -252,3 +252,50 @@ samples' registers at the west edge, at the end of quadrant 2's longest leaf net
 ``make handoff`` then printed STA-1652 for the SPEF of the final database: the row nets of the
 macro trunk had the names of the buffers that drive them, so a node of such a net read as a
 pin of the buffer. No other clock net shares its driver's name.
+
+route-6
+-------
+
+route-6 is commit b32bf53 in route-5's clone: ``git pull`` and ``make signoff NUM_CORES=12
+SIGNOFF_CORES=13`` again, so the content stamps kept synthesis and placement, which had not
+changed, and the flow ran again from the tree step. It renamed the macro trunk's row buffers
+apart from their nets, and made the estimator's and the histograms' gates ICGx2 in place of
+ICGx4 to bring their flops later. The tree step to the final database took 44 minutes, and its
+SPEF read without a warning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, late rise at SS, derates off (ps)
+     - route-5 final
+     - route-6 final
+   * - Ungated, four quadrants
+     - 228.8 to 271.8
+     - 228.6 to 274.1
+   * - Estimator
+     - 224.3 to 239.0 (ICGx4)
+     - 225.5 to 240.4 (ICGx2)
+   * - Histograms
+     - 220.3 to 243.0 (ICGx4)
+     - 239.5 to 268.2 (ICGx2)
+   * - Trainer
+     - 246.7 to 257.8
+     - 250.0 to 260.6
+   * - SRAM clock pins, lead on the mean register
+     - 
+     - histograms 48.3 to 61.2, coefficients 55.3, symbol buffers 43.5 to 46.3
+
+``make layout-checks`` reads ``clk_core`` insertion 274.1 ps, inside the goal, and skew 64.0 ps
+(earliest 210.1 ps, early arrival, in the estimator), outside it. The smaller gate brought the
+histogram rows 19 ps later, but moved the estimator's flops by only 1 ps, because that gate drives
+a short net to one root beside it while the histograms' gate drives 82 um to two. ``clk_ring``
+reads 25.5 ps and 169.5 ps. Hold cells: 1,750 from the tree step (all HB4xp67), 287 from global
+route and none from the ECO stage, 2,037 in all against release 1.0's 3,745.
+
+The skew left has three parts, and none of them was tried in a third run. The estimator's flops
+are 10 to 15 ps ahead of the ungated mean and need a trim that the taps do not offer (a delay
+cell in front of the gate, or a tap between the trunk and the centre buffer's output). The
+check takes the earliest register by its early arrival, and behind a clock gate that reads
+about 15 ps below the late arrival at one corner, while the latest register is ungated. And
+quadrant 2's leaf net to the samples' registers at the west edge ends 274 ps, 22 ps after its
+quadrant's mean.
