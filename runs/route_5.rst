@@ -295,7 +295,9 @@ route and none from the ECO stage, 2,037 in all against release 1.0's 3,745.
 The skew left has three parts, and none of them was tried in a third run. The estimator's flops
 are 10 to 15 ps ahead of the ungated mean and need a trim that the taps do not offer (a delay
 cell in front of the gate, or a tap between the trunk and the centre buffer's output). The
-check takes the earliest register by its early arrival, and behind a clock gate that reads
-about 15 ps below the late arrival at one corner, while the latest register is ungated. And
+check takes the earliest register by its early arrival, and on the earliest registers of
+release 1.0, route-5 and route-6, all behind a clock gate, that read 14.8 to 15.4 ps below their
+late arrival at the same corner, while the latest register is judged by its late arrival. The
+same gap on ungated registers was not measured. And
 quadrant 2's leaf net to the samples' registers at the west edge ends 274 ps, 22 ps after its
 quadrant's mean.
