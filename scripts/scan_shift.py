@@ -171,7 +171,15 @@ def build_models(modules, out_dir):
             if cell not in defined:
                 used.setdefault(cell, []).append(connections)
 
-    project_files = [CLOCK_GATE_MODEL] + MACRO_MODELS
+    # The layout may use another drive or Vt of the RTL's clock gate: the same model, renamed
+    gate_files = [CLOCK_GATE_MODEL]
+    gate_text = CLOCK_GATE_MODEL.read_text()
+    for cell in sorted(used):
+        if re.fullmatch(r"ICGx\d+_ASAP7_75t_(R|L|SL)", cell) and cell != CLOCK_GATE_MODEL.stem:
+            path = out_dir / f"{cell}.v"
+            path.write_text(gate_text.replace(f"module {CLOCK_GATE_MODEL.stem}", f"module {cell}", 1))
+            gate_files.append(path)
+    project_files = gate_files + MACRO_MODELS
     project_cells = set()
     for path in project_files:
         project_cells.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), flags=re.M))
