@@ -301,3 +301,46 @@ late arrival at the same corner, while the latest register is judged by its late
 same gap on ungated registers was not measured. And
 quadrant 2's leaf net to the samples' registers at the west edge ends 274 ps, 22 ps after its
 quadrant's mean.
+
+Sign-off of route-6:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gusset_llr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
+   figures: ... cell_area_um2=10340 wire_length_um=3.7953e+05 power_mw=176.92 ... setup_slack_ns=0.003485 hold_slack_ns=0.002708
+   signoff 1, scan-shift 2, layout-checks 2, reset-xcheck 0, handoff-readback 0
+
+``rebuilt`` failed because the committed views were release 1.0's. The views of route-6's
+``make handoff`` are now committed, and the release run below compares them. The scan shift
+stopped before simulating (``no model for cell ICGx2_ASAP7_75t_L``), because its cell models knew
+only the RTL's ICGx1. It now gives every size and Vt of that gate the same model and was run
+again on route-6's netlist. ``make layout-checks`` failed on the skew alone. The read-back put
+every port group within 0.80 ps of flat timing, bound 3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (route-3)
+     - route-6
+   * - Power on the workload, SS
+     - 179.7 mW
+     - 176.9 mW
+   * - Clock network power (sign-off's ``clock_power_mw``)
+     - 6.46 mW (3.6%)
+     - 3.67 mW (2.1%)
+   * - Sequential, combinational, macros, leakage
+     - 6.83, 4.11, 162.3, 3.18 mW
+     - 6.89, 4.05, 162.3, 3.12 mW
+   * - Setup and hold WNS, every mode and corner
+     - +9.8 ps, +4.1 ps
+     - +3.5 ps, +2.7 ps
+   * - Cell area, wire length
+     - 10,633 um2, 380,619 um
+     - 10,340 um2, 379,530 um
+   * - Mean clock arrival at the registers, SS and FF (read-back, no driver)
+     - 274.6 ps, 175.4 ps
+     - 212.6 ps, 140.9 ps
+
+Release 1.0's power figures come from ``signoff run --only power,ir`` on the rebuild of its
+flow described above.

@@ -8,35 +8,56 @@ Run route-2 after routing (route-3, the release run, has the same database), nor
 
 ## Targets
 
-Figures come from run route-3 (runs/route_3.rst): a clean clone of commit bdc0de9 taken from synthesis to GDS, signed off and checked by one uninterrupted `make signoff`, and the release run `signoff run --release` at the release commit e1fd8e8 on its database. Its databases and sign-off figures equal route-2's. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run route-6 (runs/route_5.rst), the flow of release 1.1: `make signoff` taken from a clean clone through placement and, after one fix to the clock scripts, again from the tree step to GDS, sign-off and the project's scripts. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` |
 | Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
-| Bench runs on RTL | all pass | 12 of 12 | signoff bench |
-| Slew, capacitance and fanout | within limits | worst slew 307.1 ps against 320 ps, no pin over | signoff electrical |
+| Bench runs on RTL | all pass | 16 of 16 items | signoff bench |
+| Slew, capacitance and fanout | within limits | worst slew 306.8 ps against 320 ps, no pin over | signoff electrical |
 | Final netlist against the RTL | matches | matches (5 of 30,204 points rest on random runs) | signoff rtl, equiv |
 | BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn and a coupling fault in macro 5 | signoff bench and gatesim (24 of 24) |
 | Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized (17 macros aside); 77,988 after routing, taps and fill aside | signoff size |
-| Setup in every mode at SS with OCV | met | +9.8 ps worst, every mode at SS, TT and FF | signoff slack |
-| Hold in every mode at SS and FF | met | +4.1 ps worst, every mode at SS, TT and FF | signoff slack |
-| Starting utilization | 54% | 54% at the floorplan, 56.5% final | `make layout-checks` |
-| Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS (runs/ir_vdd.png, runs/ir_vss.png) | signoff ir |
-| SLVT share of cells | at most 35% | 10.4% | `make layout-checks` |
-| Last driver of each output port | x4 or stronger, or at most 20 um of wire to the port buffer | the rebuild of release 1.0 fails on 5 (`desc_ready`, NOR2x1 over 112.1 um, and `llr_data[8]` to `[11]`); run ports-1 passes all 117 after placement, not yet routed | `make layout-checks` |
-| Clock skew and insertion (plan goals 40 ps, 300 ps) | goals | open: clk_core 77.5 ps skew, 370.6 ps insertion; clk_ring 31.9 ps, 167.4 ps | `make layout-checks` |
-| DRC and LVS | clean | 0 DRC markers in the 62 windows the deck ran, LVS clean, 0 router violations | signoff drc, lvs, routing |
+| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized (17 macros aside); 74,780 after routing, taps and fill aside | signoff size, `make layout-checks` |
+| Setup in every mode at SS with OCV | met | +3.5 ps worst, every mode at SS, TT and FF | signoff slack |
+| Hold in every mode at SS and FF | met | +2.7 ps worst, every mode at SS, TT and FF | signoff slack |
+| Starting utilization | 54% | 54% at the floorplan, 55.4% final | `make layout-checks` |
+| Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS | signoff ir |
+| SLVT share of cells | at most 35% | 10.3% | `make layout-checks` |
+| Last driver of each output port | x4 or stronger, or at most 20 um of wire to the port buffer | all 117 pass | `make layout-checks` |
+| Clock insertion (plan goal 300 ps) | goal | clk_core 274.1 ps, clk_ring 169.5 ps | `make layout-checks` |
+| Clock skew (plan goal 40 ps) | goal | open: clk_core 64.0 ps; clk_ring 25.5 ps | `make layout-checks` |
+| DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs, routing |
 | Scan shift through every chain | passes | 16 of 16 chains on the routed netlist | `make scan-shift` |
 | Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles after release | `make reset-xcheck` |
 
+## Releases
+
+Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3. Release 1.1 changes the clock tree and the output port drivers on the same frozen RTL, outline, macro places and pin order. Against release 1.0, on each release's final database:
+
+| Figure | Release 1.0 (route-3) | Release 1.1 (route-6) |
+|---|---|---|
+| clk_core skew, insertion (SS, derates off) | 77.5 ps, 370.6 ps | 64.0 ps, 274.1 ps |
+| clk_ring skew, insertion | 31.9 ps, 167.4 ps | 25.5 ps, 169.5 ps |
+| SRAM clocks ahead of the mean register at SS | histograms 109 to 144 ps, symbol buffers 55 to 61 ps | histograms 48 to 61 ps, coefficients 55 ps, symbol buffers 44 to 46 ps |
+| Hold cells from the tree step, global route and ECO | 3,370 + 375 + 0 = 3,745 | 1,750 + 287 + 0 = 2,037 |
+| Cells after routing, taps and fill aside | 77,988 | 74,780 |
+| Cell area | 10,633 um2 | 10,340 um2 |
+| Wire length | 380,619 um | 379,530 um |
+| Power on the workload (SS) | 179.7 mW | 176.9 mW |
+| Clock network power, share | 6.46 mW, 3.6% | 3.67 mW, 2.1% |
+| Setup and hold WNS, every mode and corner | +9.8 ps, +4.1 ps | +3.5 ps, +2.7 ps |
+| Static IR drop, VDD and VSS | 1.59%, 1.01% | 1.59%, 1.01% |
+
+Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_power_mw`); release 1.0's were read by `signoff run --only power,ir` on a rebuild of its flow, whose routed database equals route-3's.
+
 ## Status
 
-Release 1.0 is commit e1fd8e8 (tag v1.0). Its run, route-3, is one uninterrupted `make signoff` from a clean clone of bdc0de9, whose flow e1fd8e8 keeps unchanged; it ended `SIGNOFF PASS gusset_llr: 28 passed`, and the release run at e1fd8e8 on the same database ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels`, with the locked limits and the committed views (`rebuilt`) compared. Scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the utilization, the IR read-back and the hand-off read-back (every port group within 0.37 ps of flat timing) pass.
+Release 1.1's flow and views are those of run route-6, whose `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.0's; the views are now route-6's, written by its `make handoff`. The hand-off read-back puts every port group within 0.80 ps of flat timing, and the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back pass. The scan shift first stopped on the layout's ICGx2 gates, which had no simulation model; with the model it was run again on route-6's netlist.
 
-The block is not signed off on the plan's clock tree goals: `make layout-checks` reads `clk_core` skew 77.5 ps against 40 ps and insertion 370.6 ps against 300 ps, so `make signoff` exits non-zero on that check alone. After three attempts the item stands in signoff/pending; the third tree, routed in run route-4, reads 68.9 and 333.5 ps and is not on main. A fresh clone of the release with an empty HOME ran `.ci/run` in 15.2 minutes. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure. The NOR2x1 that drives 112 um to the `desc_ready` port buffer, and four INVx1 that drive 24 to 36 um to the `llr_data[8]` to `[11]` buffers, each get a BUFx4 beside them at placement from commit 7fe5f49 on (run ports-1). That flow has been placed but not routed or signed off, and the committed views are still route-3's.
+The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 64.0 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 274.1 ps, now meets its 300 ps goal. The item stands in signoff/pending with its cause. Release 1.1 also misses its own aim of at most 1,870 hold cells (2,037). Most of them pad scan paths, where a flop drives its neighbour's scan input over a few microns and fails hold at FF with no skew at all. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 

@@ -18,6 +18,9 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | route-3 | bdc0de9, clean clone, one uninterrupted `make signoff`; release 1.0 | GDS, full sign-off, views, read-back, release run | +9.8 (sign-off, extracted) | 0 | +4.1 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,633 (56.5%) | [route_3.rst](route_3.rst) |
 | route-4 | route-3's placement with the cts-3 tree, not on main | GDS, full sign-off (fails only rebuilt) | not read | | not read | 0 | | | [route_3.rst](route_3.rst) |
 | ports-1 | e978ab1 with a BUFx4 beside weak output drivers far from their port buffers (7fe5f49) | detailed placement | -26.9 | -51 | +10.6 | not routed | not run | 10,145 (54.1%) | [ports_1.rst](ports_1.rst) |
+| cts-4 | release 1.0's placement; trunk at the pin, centre buffer and H, local tree per quadrant, gates at the centre, macro trunk, M5 to M7 clock layers | tree step and global route, several trials | -0.07 (flow, after the step's repair) | | +9.8 (flow) | 0 | not run | 1,757 hold cells after the tree | [route_5.rst](route_5.rst) |
+| route-5 | 784709f, clean clone; the cts-4 tree, port drive buffers of ports-1 | final database; stopped in the hand-off (SPEF name clash), no sign-off run | not read | | not read | 0 | not run | 74,792 cells (55.4%) | [route_5.rst](route_5.rst) |
+| route-6 | b32bf53 in route-5's clone, again from the tree step; release 1.1 | GDS, full sign-off (fails only rebuilt, the old views), views, read-back | +3.5 (sign-off, extracted) | 0 | +2.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,340 (55.4%) | [route_5.rst](route_5.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
