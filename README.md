@@ -4,7 +4,7 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run route-2 after routing (route-3, the release run, has the same database), north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+Run route-6 (release 1.1) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
 
 ## Targets
 
@@ -55,7 +55,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
-Release 1.1's flow and views are those of run route-6, whose `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.0's; the views are now route-6's, written by its `make handoff`. The hand-off read-back puts every port group within 0.80 ps of flat timing, and the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back pass. The scan shift first stopped on the layout's ICGx2 gates, which had no simulation model; with the model it was run again on route-6's netlist.
+Release 1.1's flow and views are those of run route-6, whose `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.0's; the views are now route-6's, written by its `make handoff`. The hand-off read-back puts every port group within 0.80 ps of flat timing, and the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back pass. The scan shift first stopped on the layout's ICGx2 gates, which had no simulation model. With the model, `make scan-shift` on route-6's netlist passed all 16 chains (128 bits each, 0 mismatches).
 
 The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 64.0 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 274.1 ps, now meets its 300 ps goal. The item stands in signoff/pending with its cause. Release 1.1 also misses its own aim of at most 1,870 hold cells (2,037). Most of them pad scan paths, where a flop drives its neighbour's scan input over a few microns and fails hold at FF with no skew at all. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
 
