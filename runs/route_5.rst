@@ -344,3 +344,11 @@ every port group within 0.80 ps of flat timing, bound 3 ps.
 
 Release 1.0's power figures come from ``signoff run --only power,ir`` on the rebuild of its
 flow described above.
+
+After the views were committed, ``make scan-shift`` on route-6's netlist passed all 16 chains
+(128 bits each, 0 mismatches, 113 s), and the release run, ``signoff run --release -j 13`` in a
+clone of the release commit 4e254ce with route-6's build, ended in about 18 minutes with:
+
+.. code-block:: text
+
+   SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels
