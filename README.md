@@ -57,6 +57,8 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 Release 1.1 is commit 4e254ce. Its flow and views are those of run route-6, whose `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.0's. Commit 4e254ce holds route-6's views, written by its `make handoff`, and the release run `signoff run --release` at 4e254ce on route-6's database ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels`, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing, and the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back pass. The scan shift first stopped on the layout's ICGx2 gates, which had no simulation model. With the model, `make scan-shift` on route-6's netlist passed all 16 chains (128 bits each, 0 mismatches).
 
+A fresh clone of 4e254ce with an empty HOME ran `.ci/run` in 17.3 minutes with every step passing, while the release run shared the machine.
+
 The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 64.0 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 274.1 ps, now meets its 300 ps goal. The item stands in signoff/pending with its cause. Release 1.1 also misses its own aim of at most 1,870 hold cells (2,037). Most of them pad scan paths, where a flop drives its neighbour's scan input over a few microns and fails hold at FF with no skew at all. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
