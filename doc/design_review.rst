@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, worked by a reviewer who had not written it, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
