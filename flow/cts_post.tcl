@@ -345,6 +345,10 @@ foreach net $macro_nets {
 # The leaves load the tree, so the gates are checked once more
 balance_gates $ungated_nets $ungated_flops 2
 
+# Leaf trim, with the SRAM leaves in place
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_tree 10
+
 set slow_mean [mean_arrival $all_flops slow]
 set report [open $::env(REPORTS_DIR)/clock_gates.txt w]
 puts $report [format "%-34s %-34s %6s %8s %8s %8s" group "tree net" flops subtree mean offset]
