@@ -47,7 +47,7 @@ SDC_INPUTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/synth.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
   flow/place_supplies.tcl
-CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl
+CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS = flow/route.mk
 FINISH_INPUTS = flow/route.mk flow/final_rc.tcl
 ECO_INPUTS = flow/route.mk flow/final_rc.tcl flow/eco.tcl

@@ -351,9 +351,13 @@ The figures of the plan, at SS with derates off on the tree step's estimate, are
 
 Clock nets are routed on M5 to M7 (``set_routing_layers -clock``), and the tree step and its repair estimate them with those layers' RC (M6 across, M5 and M7 up and down, 12 to 19 ohm/um), where the platform assumes 51 ohm/um. The trunk, the H and every other clock net that drives only buffers or gates take a non-default rule of double spacing on M5 to M7, which cuts their coupling to signals. Their width stays at the minimum, because the kit's deck forbids a width that is an even multiple of it (M5.W.3, M6.W.3, M7.W.3) and the technology's width table allows only five times the minimum and more, onto which a via of the minimum width may not land (V4.M5.AUX.2). Leaf nets keep the default rule.
 
-The four clock gates come off the port before the tree is built, and the builder builds each gate's subtree. The gates of the estimator (1,950 flops) and the histograms (1,248) are the kit's ICGx2 in LVT, and the trainer's (434) is ICGx4 in LVT, in place of the RTL's ICGx1 in RVT. The cell is the same gate with more drive, and it brings those subtrees level with the ungated tree. No tap lies between the trunk at the centre and the centre buffer's output, so the size of the gate is the trim: with ICGx4 at the centre, run route-5 clocked the estimator's and the histograms' flops 12 to 19 ps ahead of the ungated ones. The BIST controller's 19 flops keep the RTL's ICGx1. The gates of the estimator, the histograms and the BIST controller sit beside the centre buffer on the trunk, since their flops lie about the centre. The trainer's flops lie in the west half, so its gate sits where the H turns north and south on that side, and starts on the H. After the tree each gate is moved, if it is more than 5 ps off, to the tap of the ungated tree that lines its flops up with the ungated mean. The histogram flops lie in two rows, north and south of the estimator, and each row gets a local tree of its own under the one gate, so that the builder does not balance the two rows through the middle. A register that the builder leaves on an upper level of its tree is moved down to the nearest net below that drives registers.
+The four clock gates come off the port before the tree is built, and the builder builds each gate's subtree. The gates of the estimator (1,950 flops) and the histograms (1,248) start as the kit's ICGx2 in LVT, and the trainer's (434) as ICGx4 in LVT, in place of the RTL's ICGx1 in RVT. The cell is the same gate with more drive. No tap lies between the trunk at the centre and the centre buffer's output, so the size of the gate is the trim, and the trim below sets it. The gates of the estimator, the histograms and the BIST controller sit beside the centre buffer on the trunk, since their flops lie about the centre. The trainer's flops lie in the west half, so its gate sits where the H turns north and south on that side, and starts on the H. After the tree each gate is moved, if it is more than 5 ps off, to the tap of the ungated tree that lines its flops up with the ungated mean. The histogram flops lie in two rows, north and south of the estimator, and each row gets a local tree of its own under the one gate, so that the builder does not balance the two rows through the middle. A register that the builder leaves on an upper level of its tree is moved down to the nearest net below that drives registers.
 
 The SRAM clock pins are taken off before the tree is built, because the builder would put the 17 macros on a tree of their own. Each SRAM gets a BUFx24 leaf of its own. The histogram SRAMs' inputs come straight from registers beside them, and the SRAMs need 50 ps of hold at every corner, so at FF their clock must lead the registers by about 50 ps, and a picosecond of lead at SS gives only about 0.55 ps at FF because the tree runs faster there. They need 75 to 110 ps of lead at SS, more than any tap of the register tree gives. A second BUFx24 at the pin therefore drives a macro trunk to one BUFx24 under the middle of each histogram row. The row buffers' outputs are taps for the histogram and coefficient SRAMs, and every SRAM may also hang on a pin of a row net within reach, which is where the symbol buffers' leaves end up. Each SRAM's leaf first hangs at a tap about 40 ps ahead of the mean flop arrival. The step then reads that SRAM's worst hold slack at FF and setup slack at SS, at its inputs and outputs, and moves the leaf to the tap whose lead gives the worst input 10 ps of hold margin plus 5 ps, while inputs and outputs keep 50 ps of setup. Where no tap gives that much lead, hold repair pads the SRAM's inputs. The trunk and the H take no SRAM hook-up wire. ``make cts`` reports each SRAM's lead and slacks in ``sram_clocks.txt``, and each gate's offset in ``clock_gates.txt``.
+
+The tree builder balances its levels by wire length and leaves the mean arrival of one leaf net's registers up to 45 ps from another's, so the tree is trimmed once the SRAM leaves hang (``flow/clock_balance.tcl``). First, each buffer of the level above the leaves moves to the middle of its leaves' bounding box. The builder puts it on a point of its own H-tree, which in quadrant 2 left twelve leaves on one star net up to 40 um long with 60 ps of slew at their inputs. Next, each clock gate takes the size that brings the mean of its registers nearest the ungated mean, out of ICGx1 and ICGx2 in RVT, ICGx1 to ICGx5 in LVT and ICGx3 to ICGx5 in SLVT. A gate is one cell above hundreds of registers, so its Vt costs nothing in leakage. Last, every leaf buffer is stepped one size a round, in drive order from BUFx2 to BUFx24, towards one target, for up to ten rounds. The target is the 85th percentile of the registers' leaf means, because a leaf is slowed further than it is sped up: a larger buffer loads its parent net and slows its siblings. No leaf may give a register clock pin more than 60 ps of slew at SS. A swap of cell drops the estimated parasitics of the nets on that cell, so every round reads all leaves first, swaps, and estimates the design again.
+
+Scan chains are stitched after global placement, before the leaves exist, and in placement order they hop from one leaf net to another at about every third flop. A hop between two leaves carries the OCV derates on both leaves' own clock paths, so nearly every such hop fails hold at FF with the repair's margin and takes a delay cell, while a hop between two flops of one leaf passes (about 17 ps of slack at FF, from a 33 ps clock-to-output against 8 ps of uncertainty and a 6 ps hold time). Once the tree is trimmed, ``flow/scan_reorder.tcl`` orders each chain leaf by leaf. A chain keeps its flops, its first and last flop and its synchronizer pairs, so the chain report and the ports stay as stitched. The leaf groups follow each other nearest first from the chain's first flop, and the flops within a group likewise.
 
 After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's wildcard for weak cells otherwise bars. Most hold repairs are on scan paths, where a flop's output drives its neighbour's scan input over a few microns, and one delay cell there replaces two or three buffers.
 

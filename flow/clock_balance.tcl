@@ -24,7 +24,7 @@ proc balance_arrival {pin} { return [get_property $pin arrival_max_rise] }
 
 proc balance_master {name} {
     set master [[ord::get_db] findMaster $name$::balance_vt]
-    if {$master eq "NULL"} { utl::error FLW 960 "no master $name$::balance_vt" }
+    if {$master eq "NULL"} { utl::error FLW 980 "no master $name$::balance_vt" }
     return $master
 }
 
@@ -109,7 +109,7 @@ proc balance_tree {rounds} {
         incr moved
     }
     estimate_parasitics -placement
-    utl::info FLW 967 "$moved buffers above the leaves moved to the middle of their leaves"
+    utl::info FLW 987 "$moved buffers above the leaves moved to the middle of their leaves"
 
     # Clock gates, each sized so that the mean of its registers comes nearest the ungated mean
     set gated [dict create]
@@ -136,7 +136,7 @@ proc balance_tree {rounds} {
         }
         $gate swapMaster [[ord::get_db] findMaster $best]
         estimate_parasitics -placement
-        utl::info FLW 961 "clock gate $name: $best, mean [format %.1f [balance_mean $pins]] ps, ungated [format %.1f [balance_mean $ungated]] ps"
+        utl::info FLW 981 "clock gate $name: $best, mean [format %.1f [balance_mean $pins]] ps, ungated [format %.1f [balance_mean $ungated]] ps"
     }
 
     # The target lies among the late leaves, at the 85th percentile of the registers' leaf means.
@@ -148,7 +148,7 @@ proc balance_tree {rounds} {
     }
     set weighted [lsort -real $weighted]
     set target [lindex $weighted [expr {int($::balance_quantile * ([llength $weighted] - 1))}]]
-    utl::info FLW 962 [format "leaf target %.1f ps" $target]
+    utl::info FLW 982 [format "leaf target %.1f ps" $target]
 
     # Rounds of one size step, in drive strength, for each leaf off the target. A step that
     # breaks the slew limit is taken back, and that size becomes the leaf's floor. Each round
@@ -177,7 +177,7 @@ proc balance_tree {rounds} {
         foreach {inst step} $moves { $inst swapMaster [balance_master [lindex $::balance_buffers $step]] }
         estimate_parasitics -placement
         set means [lmap {leaf pins} $trimmed { balance_mean $pins }]
-        utl::info FLW 963 [format "leaf trim round %d: %d leaf buffers resized, leaf means %.1f to %.1f ps" $round \
+        utl::info FLW 983 [format "leaf trim round %d: %d leaf buffers resized, leaf means %.1f to %.1f ps" $round \
             [expr {[llength $moves] / 2}] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
         if {![llength $moves]} break
     }
@@ -194,7 +194,7 @@ proc balance_tree {rounds} {
             set earliest [expr {min($earliest, $arrival)}]
         }
     }
-    utl::info FLW 964 [format "leaf means %.1f to %.1f ps against %.1f, registers %.1f to %.1f ps" \
+    utl::info FLW 984 [format "leaf means %.1f to %.1f ps against %.1f, registers %.1f to %.1f ps" \
         [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $earliest $latest]
     return $target
 }

@@ -349,6 +349,10 @@ balance_gates $ungated_nets $ungated_flops 2
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_tree 10
 
+# Scan order by clock leaf, now that the leaves are known
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan [expr {$::env(GUSSET_SCAN_CHAINS) + 1}]
+
 set slow_mean [mean_arrival $all_flops slow]
 set report [open $::env(REPORTS_DIR)/clock_gates.txt w]
 puts $report [format "%-34s %-34s %6s %8s %8s %8s" group "tree net" flops subtree mean offset]
