@@ -185,6 +185,37 @@ for {set attempt 1} {[llength $rewired] > 0} {incr attempt} {
 if {[llength $rewired]} {
     set violations [detailed_route_num_drvs]
 } else {
+    set violations 0
+}
+
+# A net whose wires went after DRT-1231 can be left with a few shorts that the router's own
+# passes keep (route-7: a scan-enable net of 53 pins, 16 violations over 60 passes). The wires
+# of every signal net in the violation report then go too, and the router runs again, twice
+# at most.
+set cleanups 0
+while {$violations > 0 && $cleanups < 2} {
+    incr cleanups
+    set offenders [dict create]
+    set report_file [open $reports/6_eco_drc.rpt]
+    foreach line [split [read $report_file] \n] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set offenders $name $net
+        }
+    }
+    close $report_file
+    if {![dict size $offenders]} break
+    dict for {name net} $offenders {
+        lappend retried $name
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::warn FLW 966 "$violations router violations, routing [dict size $offenders] nets in them again"
+    set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
+    if {$failed} { utl::error FLW 967 "detailed routing failed in cleanup $cleanups: $message" }
+    set violations [detailed_route_num_drvs]
+}
+if {![llength $rewired]} {
     set attempt 0
     utl::info FLW 965 "repair changed no net, so detailed routing is skipped"
 }
@@ -229,7 +260,7 @@ foreach line $removed { puts $record "  $line" }
 puts $record "Nets routed again: [llength $rewired] with new or moved pins, [llength $retried] after DRT-1231"
 foreach name [concat $rewired $retried] { puts $record "  $name" }
 puts $record "Other nets whose wiring the router changed: [llength $moved]"
-puts $record "Router violations: $violations after $attempt attempts"
+puts $record "Router violations: $violations after $attempt attempts and $cleanups cleanup rounds"
 puts $record ""
 puts $record [format "%-24s %12s %14s %12s" figure before "after repair" "after route"]
 puts $record [format "%-24s %12s %14s %12s" "" extracted estimated extracted]
