@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist. Rows 31 to 41 come from a review of the tree trim and the scan order by leaf, made apart from their writing, from the plan, the scripts, the constraints, the limits and run route-7's record, with OpenSTA and odb queries on a tree database of the same scripts (the third design's, on the extracted clock RC) and a scan shift simulation of it.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,58 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - low
      - No change.
      - Run route-5: routing with 0 markers
+   * - 31
+     - The scan order walks leaf groups by distance only, so the direction of each remaining hop between leaves is left to chance. On the reviewed tree database 87% of hops whose capturing leaf is 6 ps or more later at FF took a delay cell, against 12% of those 6 ps or more earlier. Preferring a next group that is not later cut the bad-direction hops from 105 to 8 for 5% more scan wire.
+     - medium
+     - No change in this release. The next step for the hold cells left on scan hops (219 at route-8's tree step).
+     - Run route-8: tree-step hold cells by endpoint (runs/route_7.rst)
+   * - 32
+     - The walk ends far from the chain's fixed last flop: on the reviewed database 17 hops exceed 50 um, the longest 127 um (chain 6), whose QN net read 348 ps of slew at SS against the 320 ps limit before repair.
+     - low
+     - No change. Repair at global route buffers such nets, and route-8's ECO stage read no slew, capacitance or fanout pin over its limit.
+     - Run route-8: sign-off electrical
+   * - 33
+     - The trim holds register clock pins to 60 ps at SS, which is about 43 ps at TT (SS is 1.42 times TT on these pins), against sign-off's 60 ps at TT. The limit keeps the earliest leaves at BUFx6f.
+     - medium
+     - No change. The ratio holds on the estimate but not after routing: route-8's worst clock pin, a histogram register behind a leaf that the trim made smaller, read 59.8 ps at TT on the extracted database, so the limit leaves no room as it stands.
+     - Run route-8: sign-off clocks (clock slew at TT)
+   * - 34
+     - The gate sizing and the leaf trim never check the clock gates' own clock pins. The trainer's gate read 58.6 ps at TT on the reviewed database, 1.4 ps under sign-off's limit.
+     - medium
+     - No change. Sign-off checks every clock pin at TT, and route-8 passed it.
+     - Run route-8: sign-off clocks
+   * - 35
+     - The trim stops after ten rounds with 18 to 27 leaves still changing size, and the last round's swaps are not read again for slew.
+     - low
+     - No change. The last round's estimate is read for the report, and sign-off judges the clock slew.
+     - Run route-8: FLW-0984 in the tree step's log, sign-off clocks
+   * - 36
+     - Each gate is sized for the ungated mean while the leaves aim at the 85th percentile and cannot be sped up past BUFx24, so a gate that is slow for its latest leaves keeps them late. On the reviewed database (the third design) the estimator's latest leaves ended 11 ps past the target at BUFx24.
+     - medium
+     - No change. Route-8's gated groups end 244.7 to 267.5 ps at the tree step against 244.7 to 271.6 ps for all registers.
+     - Run route-8: tree step by group (runs/route_7.rst)
+   * - 37
+     - The middle of a buffer's leaves can lie on a macro: 10 of 32 buffers on the reviewed database, later moved 2.7 to 6.0 um by legalization after the trim had read them. The step also moves the ring clock's buffers.
+     - medium
+     - No change in this release. The ring tree's skew is read on every final database.
+     - Run route-8: make layout-checks (clk_ring)
+   * - 38
+     - The plan said nearly every hop between leaves fails hold, and that most hold repairs are on scan paths. Route-7 padded 1,127 of 3,700 such hops, and at route-8's tree step 722 of 1,091 hold cells sit in front of SRAM inputs.
+     - low
+     - The plan gives both figures.
+     - Runs route-7 and route-8
+   * - 39
+     - The plan's tree table gave gated registers a range with no run behind it.
+     - medium
+     - The table now quotes route-8's tree step, 245 to 268 ps for the gated groups, read by group in the run record.
+     - Run route-8
+   * - 40
+     - The trial table of the trim shows the move of the buffers above the leaves making skew worse in its one controlled comparison (46.3 against 53.2 ps).
+     - medium
+     - The record says so. The move is kept because it took quadrant 2's corner from 260 to 271 ps down to 254 to 269 ps; a trial of the final trim without it was not made.
+     - runs/route_7.rst
+   * - 41
+     - The record did not name the database behind each figure, and gave no scan shift run on route-8's netlist.
+     - low
+     - The record names the database of each figure, and route-8's make signoff ran make scan-shift.
+     - Run route-8: make scan-shift

@@ -331,7 +331,7 @@ Clock tree
 
 ``clk_core`` enters at mid-height on the west edge, and every register, gate and SRAM of the core is clocked through one trunk and an H. A BUFx24 at the pin drives the trunk along the centre line, 104 um on M6, to a BUFx24 at the core's centre. That buffer drives an H on M6 and M7 to the four quadrants, and in each quadrant the tree builder builds a local tree over that quadrant's ungated flops from a root at their centroid. So the samples' registers beside the pin and the mapper's column at the east edge see the same trunk and the same H, and only the local trees differ. The tree builder moves the driver of each net that it builds to the middle of that net's sinks. In release 1.0 it moved the trunk buffer itself from the pin to the centre, which left the input's driving cell (BUFx2 in the SDC) on 106 um of trunk wire, 58 ps of wire delay and a 117 ps slew at the trunk buffer. Now the trunk buffer drives no net that the builder builds, so it stays at the pin, and each quadrant buffer that the builder would duplicate is taken out after the tree is built.
 
-The figures of the plan, at SS with derates off on the tree step's estimate, are:
+The figures of the plan, at SS with derates off on the tree step's estimate after the trim (run route-8), are:
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +346,8 @@ The figures of the plan, at SS with derates off on the tree step's estimate, are
      - 124
    * - Ungated registers
      - 245 to 272
-   * - Gated registers (estimator, histograms, trainer)
-     - 234 to 270
+   * - Gated registers (estimator, histograms, trainer, BIST controller)
+     - 245 to 268
 
 Clock nets are routed on M5 to M7 (``set_routing_layers -clock``), and the tree step and its repair estimate them with those layers' RC (M6 across, M5 and M7 up and down, 12 to 19 ohm/um), where the platform assumes 51 ohm/um. The trunk, the H and every other clock net that drives only buffers or gates take a non-default rule of double spacing on M5 to M7, which cuts their coupling to signals. Their width stays at the minimum, because the kit's deck forbids a width that is an even multiple of it (M5.W.3, M6.W.3, M7.W.3) and the technology's width table allows only five times the minimum and more, onto which a via of the minimum width may not land (V4.M5.AUX.2). Leaf nets keep the default rule.
 
@@ -357,9 +357,9 @@ The SRAM clock pins are taken off before the tree is built, because the builder 
 
 The tree builder balances its levels by wire length and leaves the mean arrival of one leaf net's registers up to 45 ps from another's, so the tree is trimmed once the SRAM leaves hang (``flow/clock_balance.tcl``). First, each buffer of the level above the leaves moves to the middle of its leaves' bounding box. The builder puts it on a point of its own H-tree, which in quadrant 2 left twelve leaves on one star net up to 40 um long with 60 ps of slew at their inputs. Next, each clock gate takes the size that brings the mean of its registers nearest the ungated mean, out of ICGx1 and ICGx2 in RVT, ICGx1 to ICGx5 in LVT and ICGx3 to ICGx5 in SLVT. A gate is one cell above hundreds of registers, so its Vt costs nothing in leakage. Last, every leaf buffer is stepped one size a round, in drive order from BUFx2 to BUFx24, towards one target, for up to ten rounds. The target is the 85th percentile of the registers' leaf means, because a leaf is slowed further than it is sped up: a larger buffer loads its parent net and slows its siblings. No leaf may give a register clock pin more than 60 ps of slew at SS. A swap of cell drops the estimated parasitics of the nets on that cell, so every round reads all leaves first, swaps, and estimates the design again.
 
-Scan chains are stitched after global placement, before the leaves exist, and in placement order they hop from one leaf net to another at about every third flop. A hop between two leaves carries the OCV derates on both leaves' own clock paths, so nearly every such hop fails hold at FF with the repair's margin and takes a delay cell, while a hop between two flops of one leaf passes (about 17 ps of slack at FF, from a 33 ps clock-to-output against 8 ps of uncertainty and a 6 ps hold time). Once the tree is trimmed, ``flow/scan_reorder.tcl`` orders each chain leaf by leaf. A chain keeps its flops, its first and last flop and its synchronizer pairs, so the chain report and the ports stay as stitched. The leaf groups follow each other nearest first from the chain's first flop, and the flops within a group likewise.
+Scan chains are stitched after global placement, before the leaves exist, and in placement order they hop from one leaf net to another at about every third flop. A hop between two leaves carries the OCV derates on both leaves' own clock paths and any skew between them, so about a third of such hops fail hold at FF with the repair's margin and take a delay cell (route-7: 1,127 of 3,700), while no hop between two flops of one leaf does (about 17 ps of slack at FF, from a 33 ps clock-to-output against 8 ps of uncertainty and a 6 ps hold time). Once the tree is trimmed, ``flow/scan_reorder.tcl`` orders each chain leaf by leaf. A chain keeps its flops, its first and last flop and its synchronizer pairs, so the chain report and the ports stay as stitched. The leaf groups follow each other nearest first from the chain's first flop, and the flops within a group likewise.
 
-After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's wildcard for weak cells otherwise bars. Most hold repairs are on scan paths, where a flop's output drives its neighbour's scan input over a few microns, and one delay cell there replaces two or three buffers.
+After the tree the constraints are read again, so the port budgets count from the mean arrival of the built tree, and timing is repaired at the slow and the fast corner together, hold with a 10 ps margin. Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the flow's wildcard for weak cells otherwise bars. With the scan order by leaf, most hold repairs pad SRAM inputs: at route-8's tree step 722 of the 1,091 cells sit in front of SRAM inputs (633 on the histograms' write data), whose 50 ps hold the leads do not cover, and 219 on scan hops between leaves. One delay cell there replaces two or three buffers.
 
 ``clk_ring`` enters on the north edge and has its own tree, built by the tree builder from the pin, over the ring node's 459 flops.
 
@@ -368,4 +368,4 @@ Our goals for the tree are 40 ps of skew and 300 ps of insertion delay at SS, me
 Test
 ----
 
-Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. Chains never mix the two clocks and hold at most 800 flops: 15 core chains and one ring chain of 459 flops. Each chain's last flop drives a BUFx4 placed beside it, which drives the wire to the port buffer at the north pin, so the flop's own net stays short wherever the chain ends. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
+Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. After the clock tree each chain is put in order leaf by leaf (see the clock tree section). Chains never mix the two clocks and hold at most 800 flops: 15 core chains and one ring chain of 459 flops. Each chain's last flop drives a BUFx4 placed beside it, which drives the wire to the port buffer at the north pin, so the flop's own net stays short wherever the chain ends. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.

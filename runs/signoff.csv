@@ -1,16 +1,16 @@
 name,figure,value
 gusset_llr,bench_latency_cycles,119
 gusset_llr,bench_llr_per_cycle,12
-gusset_llr,cell_area_um2,10339.6
+gusset_llr,cell_area_um2,10239.2
 gusset_llr,core_area_um2,27323.6
 gusset_llr,die_area_um2,28062.2
 gusset_llr,excepted_endpoints,20304
 gusset_llr,exceptions,12
-gusset_llr,hold_slack_ns,0.002708
+gusset_llr,hold_slack_ns,0.003731
 gusset_llr,max_delays_ns,15.9645
 gusset_llr,period_ns,0.9645
-gusset_llr,power_mw,176.916
-gusset_llr,setup_slack_ns,0.003485
+gusset_llr,power_mw,176.658
+gusset_llr,setup_slack_ns,0.00475
 gusset_llr,synth_cells,73004
 gusset_llr,timed_endpoints,68128
-gusset_llr,wire_length_um,379527
+gusset_llr,wire_length_um,377643

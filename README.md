@@ -4,62 +4,61 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run route-6 (release 1.1) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+Run route-8 (release 1.2) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
 
 ## Targets
 
-Figures come from run route-6 (runs/route_5.rst), the flow of release 1.1: `make signoff` taken from a clean clone through placement and, after one fix to the clock scripts, again from the tree step to GDS, sign-off and the project's scripts. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run route-8 (runs/route_7.rst), the flow of release 1.2: `make signoff` in a clone whose build folder held route-6's stages up to placement, which had not changed, so it ran from the tree step to GDS, sign-off and the project's scripts. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` |
 | Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
 | Bench runs on RTL | all pass | 16 of 16 items | signoff bench |
-| Slew, capacitance and fanout | within limits | worst slew 306.8 ps against 320 ps, no pin over | signoff electrical |
+| Slew, capacitance and fanout | within limits | worst slew 287.7 ps against 320 ps, no pin over | signoff electrical |
 | Final netlist against the RTL | matches | matches (5 of 30,204 points rest on random runs) | signoff rtl, equiv |
 | BIST on RTL and on the routed netlist | passes | passes on RTL and in gate simulation of the synthesized and the routed netlist, with a fault in each SRAM in turn and a coupling fault in macro 5 | signoff bench and gatesim (24 of 24) |
 | Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized (17 macros aside); 74,780 after routing, taps and fill aside | signoff size, `make layout-checks` |
-| Setup in every mode at SS with OCV | met | +3.5 ps worst, every mode at SS, TT and FF | signoff slack |
-| Hold in every mode at SS and FF | met | +2.7 ps worst, every mode at SS, TT and FF | signoff slack |
-| Starting utilization | 54% | 54% at the floorplan, 55.4% final | `make layout-checks` |
+| Standard cells (planned about 50,000) | at most 100,000 | 73,004 synthesized (17 macros aside); 73,943 after routing, taps and fill aside | signoff size, `make layout-checks` |
+| Setup in every mode at SS with OCV | met | +4.8 ps worst, every mode at SS, TT and FF | signoff slack |
+| Hold in every mode at SS and FF | met | +3.7 ps worst, every mode at SS, TT and FF | signoff slack |
+| Starting utilization | 54% | 54% at the floorplan, 55.0% final | `make layout-checks` |
 | Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS | signoff ir |
-| SLVT share of cells | at most 35% | 10.3% | `make layout-checks` |
+| SLVT share of cells | at most 35% | 10.6% | `make layout-checks` |
 | Last driver of each output port | x4 or stronger, or at most 20 um of wire to the port buffer | all 117 pass | `make layout-checks` |
-| Clock insertion (plan goal 300 ps) | goal | clk_core 274.1 ps, clk_ring 169.5 ps | `make layout-checks` |
-| Clock skew (plan goal 40 ps) | goal | open: clk_core 64.0 ps; clk_ring 25.5 ps | `make layout-checks` |
+| Clock insertion (plan goal 300 ps) | goal | clk_core 264.8 ps, clk_ring 159.0 ps | `make layout-checks` |
+| Clock skew (plan goal 40 ps) | goal | open: clk_core 53.6 ps; clk_ring 20.2 ps | `make layout-checks` |
 | DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs, routing |
 | Scan shift through every chain | passes | 16 of 16 chains on the routed netlist | `make scan-shift` |
 | Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles after release | `make reset-xcheck` |
 
 ## Releases
 
-Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3. Release 1.1 changes the clock tree and the output port drivers on the same frozen RTL, outline, macro places and pin order. Against release 1.0, on each release's final database:
+Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, and release 1.1 is commit 4e254ce, with run route-6. Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
 
-| Figure | Release 1.0 (route-3) | Release 1.1 (route-6) |
-|---|---|---|
-| clk_core skew, insertion (SS, derates off) | 77.5 ps, 370.6 ps | 64.0 ps, 274.1 ps |
-| clk_ring skew, insertion | 31.9 ps, 167.4 ps | 25.5 ps, 169.5 ps |
-| SRAM clocks ahead of the mean register at SS | histograms 109 to 144 ps, symbol buffers 55 to 61 ps | histograms 48 to 61 ps, coefficients 55 ps, symbol buffers 44 to 46 ps |
-| Hold cells from the tree step, global route and ECO | 3,370 + 375 + 0 = 3,745 | 1,750 + 287 + 0 = 2,037 |
-| Cells after routing, taps and fill aside | 77,988 | 74,780 |
-| Cell area | 10,633 um2 | 10,340 um2 |
-| Wire length | 380,619 um | 379,530 um |
-| Power on the workload (SS) | 179.7 mW | 176.9 mW |
-| Clock network power, share | 6.46 mW, 3.6% | 3.67 mW, 2.1% |
-| Setup and hold WNS, every mode and corner | +9.8 ps, +4.1 ps | +3.5 ps, +2.7 ps |
-| Static IR drop, VDD and VSS | 1.59%, 1.01% | 1.59%, 1.01% |
+| Figure | Release 1.0 (route-3) | Release 1.1 (route-6) | Release 1.2 (route-8) |
+|---|---|---|---|
+| clk_core skew, insertion (SS, derates off) | 77.5 ps, 370.6 ps | 64.0 ps, 274.1 ps | 53.6 ps, 264.8 ps |
+| clk_ring skew, insertion | 31.9 ps, 167.4 ps | 25.5 ps, 169.5 ps | 20.2 ps, 159.0 ps |
+| SRAM clocks ahead of the mean register at SS | histograms 109 to 144 ps, symbol buffers 55 to 61 ps | histograms 48 to 61 ps, coefficients 55 ps, symbol buffers 44 to 46 ps | histograms 55 to 67 ps, coefficients 62 ps, symbol buffers 48 to 51 ps |
+| Hold cells from the tree step, global route and ECO | 3,370 + 375 + 0 = 3,745 | 1,750 + 287 + 0 = 2,037 | 1,091 + 76 + 1 = 1,168 |
+| Cells after routing, taps and fill aside | 77,988 | 74,780 | 73,943 |
+| Cell area | 10,633 um2 | 10,340 um2 | 10,239 um2 |
+| Wire length | 380,619 um | 379,530 um | 377,643 um |
+| Power on the workload (SS) | 179.7 mW | 176.9 mW | 176.7 mW |
+| Clock network power, share | 6.46 mW, 3.6% | 3.67 mW, 2.1% | 3.35 mW, 1.9% |
+| Setup and hold WNS, every mode and corner | +9.8 ps, +4.1 ps | +3.5 ps, +2.7 ps | +4.8 ps, +3.7 ps |
+| Static IR drop, VDD and VSS | 1.59%, 1.01% | 1.59%, 1.01% | 1.59%, 1.01% |
+| Worst clock pin slew at TT (limit 60 ps) | | 55.2 ps | 59.8 ps |
 
 Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_power_mw`); release 1.0's were read by `signoff run --only power,ir` on a rebuild of its flow, whose routed database equals route-3's.
 
 ## Status
 
-Release 1.1 is commit 4e254ce. Its flow and views are those of run route-6, whose `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.0's. Commit 4e254ce holds route-6's views, written by its `make handoff`, and the release run `signoff run --release` at 4e254ce on route-6's database ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels`, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing, and the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back pass. The scan shift first stopped on the layout's ICGx2 gates, which had no simulation model. With the model, `make scan-shift` on route-6's netlist passed all 16 chains (128 bits each, 0 mismatches).
+Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. The release run of the commit that holds the views is not recorded yet.
 
-A fresh clone of 4e254ce with an empty HOME ran `.ci/run` in 17.3 minutes with every step passing, while the release run shared the machine.
-
-The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 64.0 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 274.1 ps, now meets its 300 ps goal. The item stands in signoff/pending with its cause. Release 1.1 also misses its own aim of at most 1,870 hold cells (2,037). Most of them pad scan paths, where a flop drives its neighbour's scan input over a few microns and fails hold at FF with no skew at all. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
+The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 53.6 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 264.8 ps, meets its 300 ps goal. Three tree designs have now missed the skew goal (runs/route_7.rst), and the item stands in signoff/pending with its best released figure and its causes: the check takes the earliest register by its early arrival, 15 to 20 ps below its late one through the Liberty's pin capacitance ranges; the tree step's estimate overstates the long upper clock nets by branch, so the routed tree parts from the trimmed one by 4 to 21 ps; and the trim's slew limit holds the earliest leaves at BUFx6f. The worst clock pin slew at TT is 59.8 ps, 0.2 ps inside sign-off's limit, on a histogram register behind a leaf that the trim made smaller, so the trim's slew limit cannot be relaxed as it stands. Still open: three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 
