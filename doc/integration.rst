@@ -3,7 +3,7 @@ Gusset-LLR integration notes
 
 Gusset-LLR is delivered as one flat hard block, ``gusset_llr``, in ASAP7. The OLT receiver places 16 of them, one per PON port, each in the west-to-east datapath between the deserializer and the LDPC decoder. The die is 211.248 x 132.84 um, signals are routed on M2 to M7 inside it, and M8 and M9 carry its power mesh. Everything an integrator needs to place, connect and time the block is in the hand-off views below. What the block does at its ports is in the interface document, and the physical design is in the design plan.
 
-Figures marked route-6 come from the run of release 1.1's flow on the frozen RTL to GDS (run route-6, in the record route-5 in ``runs/``), whose database the views of release 1.1 are written from.
+Figures marked route-8 come from the run of release 1.2's flow on the frozen RTL to GDS (run route-8, in the record route-7 in ``runs/``), whose database the views of release 1.2 are written from.
 
 Views
 -----
@@ -51,9 +51,9 @@ A Liberty arc has one delay table, and ``write_timing_model`` fills each clock-t
    set_timing_derate -early 0.95
    set_timing_derate -late 1.05
 
-In route-6 every port group reads back within 0.80 ps of flat timing at SS and FF. Every input hold row shows 0.18 to 0.80 ps more slack on the model than on the netlist, because the top's driver sees the model's pin as one lump of capacitance where the netlist has a wire, and the ``BUFx2`` then takes longer on the early side (in route-3, 1.51 against 1.19 ps on ``rx_start`` at SS). OpenSTA also does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``MAJ``, ``AO32``, ``OA21`` and similar gates, so those arcs keep their underated delays in the second model. The read-back shows no effect of them on the port groups. The early tables are exact only at 4 fF, because the shift is one constant per table.
+In route-8 every port group reads back within 0.80 ps of flat timing at SS and FF. Every input hold row shows 0.18 to 0.80 ps more slack on the model than on the netlist, because the top's driver sees the model's pin as one lump of capacitance where the netlist has a wire, and the ``BUFx2`` then takes longer on the early side (in route-3, 1.51 against 1.19 ps on ``rx_start`` at SS). OpenSTA also does not read back about a thousand of the 400,000 conditional (``COND``) entries of its own SDF, on ``MAJ``, ``AO32``, ``OA21`` and similar gates, so those arcs keep their underated delays in the second model. The read-back shows no effect of them on the port groups. The early tables are exact only at 4 fF, because the shift is one constant per table.
 
-The wire from each clock pin to the first buffer of its tree lies inside the block and is in the model. In route-6 ``clk_core_trunk`` and ``clk_core_macro_trunk`` stand 4 um from the ``clk_core`` pin on 0.5 fF of wire (in release 1.0 the trunk buffer stood 106 um away, on 15.3 fF), and in route-2 ``clkbuf_0_clk_ring`` stands 51 um across and 26 um down from the ``clk_ring`` pin on 6.9 fF. The clock tree paths and every arc from a clock pin assume an ideal edge at the pin, however, and the arcs are scalar, so they do not follow the slew of the top's tree. At SS a slew of 40 ps at the pin delays the block's registers by about 8 ps on ``clk_core`` and 10 ps on ``clk_ring`` (run handoff-2 gives 20 and 60 ps as well). A top must add that delay to the block's clock latency for the slew it builds. A later clock in the block costs hold slack on its inputs and setup slack on its outputs.
+The wire from each clock pin to the first buffer of its tree lies inside the block and is in the model. In route-8 ``clk_core_trunk`` and ``clk_core_macro_trunk`` stand 4 um from the ``clk_core`` pin on 0.5 fF of wire (in release 1.0 the trunk buffer stood 106 um away, on 15.3 fF), and in route-2 ``clkbuf_0_clk_ring`` stands 51 um across and 26 um down from the ``clk_ring`` pin on 6.9 fF. The clock tree paths and every arc from a clock pin assume an ideal edge at the pin, however, and the arcs are scalar, so they do not follow the slew of the top's tree. At SS a slew of 40 ps at the pin delays the block's registers by about 8 ps on ``clk_core`` and 10 ps on ``clk_ring`` (run handoff-2 gives 20 and 60 ps as well). A top must add that delay to the block's clock latency for the slew it builds. A later clock in the block costs hold slack on its inputs and setup slack on its outputs.
 
 A top that is timed flat in OpenSTA with the block's SPEF read by ``read_spef -path`` loses the wire of every net that joins a pin of the block to its first or last cell, because OpenSTA does not attach that part of the net to the top's net. For route-2 that took 28 ps from the ``clk_core`` latency at SS, and the port groups then differed from the model by 23 to 33 ps. Such a top must annotate those nets itself, or be timed with the model.
 
@@ -160,7 +160,7 @@ Clocks
 
 Each clock drives its own tree inside the block, built from the pin. The timing model gives the insertion of each tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, without derates and without a driver on the pin:
 
-.. list-table:: Clock insertion in the models of route-6 (rising edge, ps)
+.. list-table:: Clock insertion in the models of route-8 (rising edge, ps)
    :header-rows: 1
 
    * - Clock
@@ -170,24 +170,24 @@ Each clock drives its own tree inside the block, built from the pin. The timing 
      - FF max
      - Mean arrival SS, FF
    * - ``clk_core``
-     - 152.8
-     - 250.2
-     - 103.2
-     - 178.4
-     - 212.6, 140.9
+     - 151.3
+     - 240.7
+     - 102.1
+     - 167.1
+     - 216.5, 141.7
    * - ``clk_ring``
-     - 103.0
-     - 126.8
-     - 68.3
-     - 89.4
-     - 113.7, 77.9
+     - 101.0
+     - 119.4
+     - 66.0
+     - 81.5
+     - 109.5, 73.6
 
-The last column is the mean arrival at the block's registers, from the flat timing of ``make handoff-readback`` on route-6, with no driver on the pin and with the wire from the pin to the first buffer. The port budgets below count from that mean, not from the pin. The top-level tree must therefore be balanced so that the registers outside see their edge when the block's registers do on average, which is the pin arrival plus the mean. For example, at SS the deserializer's registers must be clocked 213 ps after the edge reaches ``clk_core``, and at FF 141 ps after it. Release 1.0 needed 275 and 175 ps, so a top built for release 1.0 must be balanced again. The setup and hold arcs of the model include the latency of each register behind a port, so the spread between the minimum and the maximum needs no allowance of its own at the top. The minimum of ``clk_core`` is an SRAM clock pin: the tree sets each SRAM's clock 44 to 61 ps ahead of the mean register on purpose (see the plan, clock tree). The flat timing of route-1 lacked the pin wires, and its ``clk_ring`` mean then read below the model's minimum; with the wires it lies between minimum and maximum. The plan's goals for the insertion and the skew of ``clk_core`` are 300 ps and 40 ps at SS, as ``make layout-checks`` reads them on the extracted final database with the input's ``BUFx2`` on the pin and the OCV derates off, late rise for the latest register and early rise for the earliest. Route-6 meets the insertion at 274.1 ps and misses the skew at 64.0 ps (release 1.0: 370.6 and 77.5 ps).
+The last column is the mean arrival at the block's registers, from the flat timing of ``make handoff-readback`` on route-8, with no driver on the pin and with the wire from the pin to the first buffer. The port budgets below count from that mean, not from the pin. The top-level tree must therefore be balanced so that the registers outside see their edge when the block's registers do on average, which is the pin arrival plus the mean. For example, at SS the deserializer's registers must be clocked 216 ps after the edge reaches ``clk_core``, and at FF 142 ps after it. Release 1.1 needed 213 and 141 ps and release 1.0 275 and 175 ps, so a top built for an earlier release must be balanced again. The setup and hold arcs of the model include the latency of each register behind a port, so the spread between the minimum and the maximum needs no allowance of its own at the top. The minimum of ``clk_core`` is an SRAM clock pin: the tree sets each SRAM's clock 48 to 67 ps ahead of the mean register on purpose (see the plan, clock tree). The flat timing of route-1 lacked the pin wires, and its ``clk_ring`` mean then read below the model's minimum; with the wires it lies between minimum and maximum. The plan's goals for the insertion and the skew of ``clk_core`` are 300 ps and 40 ps at SS, as ``make layout-checks`` reads them on the extracted final database with the input's ``BUFx2`` on the pin and the OCV derates off, late rise for the latest register and early rise for the earliest. Route-8 meets the insertion at 264.8 ps and misses the skew at 53.6 ps (release 1.1: 274.1 and 64.0 ps, release 1.0: 370.6 and 77.5 ps).
 
 Port budgets
 ------------
 
-Every port budget is the part of the period that the other side may use, counted from the shared edge. The block's constraints give each input a maximum and a minimum input delay and each output a maximum and a minimum output delay against that edge, and in route-6 the block met its own part at every corner with 30 ps setup and 8 ps hold uncertainty. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
+Every port budget is the part of the period that the other side may use, counted from the shared edge. The block's constraints give each input a maximum and a minimum input delay and each output a maximum and a minimum output delay against that edge, and in route-8 the block met its own part at every corner with 30 ps setup and 8 ps hold uncertainty. Every input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to see 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,14 @@ Power
 
 The block is fed at bumps over its M9 straps. VDD and VSS each sit on a 40 um grid, VSS at the die origin and VDD offset by 20 um in x and y, each under a 16 um pad. Over this die that gives 15 VDD pads (x = 20, 60, 100, 140 and 180 um, y = 20, 60 and 100 um) and 20 VSS pads (x = 40 to 200 um, y = 0, 40, 80 and 120 um), the row at y = 0 reaching only 8 um into the die. The power pins in the LEF are the M9 straps of each net, one 1.6 um strap of each net every 4 um, and the bumps land on them.
 
-The static IR drop limit of the specification is 2% per rail, measured inside the block from its bump feed points. The sign-off figure takes as feed points the places where the M9 straps pass under each pad: four straps of the pad's net, with points 4 um apart on each. It runs the logic at the activity of the bench's workload and each SRAM at the power its typical-only Liberty gives on that workload (about 5.7 mW for each register file). In route-6 it gave 1.59% on VDD, at histogram lane 8 in the north row, and 1.01% on VSS. A top that feeds the block anywhere else, with fewer bumps or with smaller pads, will see a larger drop. In the chip the drops of the levels add, so the chip's own drop from its supply to these bumps must fit in the chip's budget less the block's share.
+The static IR drop limit of the specification is 2% per rail, measured inside the block from its bump feed points. The sign-off figure takes as feed points the places where the M9 straps pass under each pad: four straps of the pad's net, with points 4 um apart on each. It runs the logic at the activity of the bench's workload and each SRAM at the power its typical-only Liberty gives on that workload (about 5.7 mW for each register file). In route-8 it gave 1.59% on VDD, at histogram lane 8 in the north row, and 1.01% on VSS. A top that feeds the block anywhere else, with fewer bumps or with smaller pads, will see a larger drop. In the chip the drops of the levels add, so the chip's own drop from its supply to these bumps must fit in the chip's budget less the block's share.
 
 Scan
 ----
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift while ``scan_en`` is high, in mode ``shift`` at 5 ns on both clocks. Chains 0 to 14 hold ``clk_core`` registers and chain 15 holds the ``clk_ring`` registers, so both clocks must pulse during shift and capture.
 
-.. list-table:: Scan chains of route-6
+.. list-table:: Scan chains of route-8
    :header-rows: 1
 
    * - Chains
@@ -286,7 +286,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`
      - ``clk_ring``
      - 459
 
-Every scan flop is an ``SDFH`` with only an inverted output, so each chain inverts the data once per flop. A bit shifted into ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift edges as the chain is long, inverted when the length is odd. The chains are stitched in placement order, so their lengths and contents change with every layout, and the tester's patterns must come from the release run.
+Every scan flop is an ``SDFH`` with only an inverted output, so each chain inverts the data once per flop. A bit shifted into ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift edges as the chain is long, inverted when the length is odd. The chains are stitched in placement order and then put in order by clock leaf after the tree, so their lengths, contents and order change with every layout, and the tester's patterns must come from the release run.
 
 Memory BIST
 -----------

@@ -183,6 +183,26 @@ at the end of the macro trunk, delivers the clock at 133 to 136 ps.
 The ECO stage of route-8 added one hold buffer on the ``desc_data[0]`` input (-3.0 ps to
 +3.7 ps) and routed its two nets with no violation.
 
+route-8's ``signoff run`` ended with::
+
+   SIGNOFF FAIL gusset_llr (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
+   figures: ... cell_area_um2=10239 wire_length_um=3.7764e+05 power_mw=176.66 ... setup_slack_ns=0.00475 hold_slack_ns=0.003731
+
+``rebuilt`` failed only because the committed views were release 1.1's. ``make scan-shift``
+passed all 16 chains of the routed netlist (128 bits each, 0 mismatches), so the reordered
+chains shift as the chain report says. ``make layout-checks`` failed only the skew goal::
+
+   FAIL  clk_core skew        53.6 ps    <= 40 ps  8657 registers, earliest 211.2 ps, latest 264.8 ps
+   PASS  clk_core insertion   264.8 ps   <= 300 ps
+   PASS  clk_ring skew        20.2 ps    <= 40 ps
+
+The clock network's power fell from 3.67 to 3.35 mW of 176.7 mW, most of it from smaller leaf
+buffers. Sign-off's clock slew reads 59.8 ps at TT against its 60 ps limit, on
+``u_hist.g_lane[4].u_lane.write_data[33]``, a histogram register behind a leaf that the trim
+made smaller: the trim holds 60 ps at SS on the estimate, and the routed leaf nets carry more
+resistance than the estimate (68 ohm/um with their vias on route-7), so the SS limit cannot be
+relaxed as it stands.
+
 The third design: the trim on the extracted clock RC
 ----------------------------------------------------
 
