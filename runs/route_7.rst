@@ -87,7 +87,10 @@ spacing violations over 60 passes::
    [ERROR FLW-0964] detailed routing ended with 16 violations, see .../6_eco_drc.rpt
 
 Since then ``flow/eco.tcl`` routes the nets named in the violation report again, twice at most,
-before it gives up. route-7 has no final database and no sign-off run.
+before it gives up. A rerun of route-7's ECO stage with that change (4 threads, about 90 minutes)
+met the same two DRT-1231 errors, and both cleanup rounds, routing the 9 nets of the report
+again, ended at the same 16 violations (38, 17, 18, then 16 over the passes), so the fault stays
+open. route-7 has no final database and no sign-off run.
 
 Where the tree step and the routed tree part
 --------------------------------------------
@@ -202,6 +205,11 @@ buffers. Sign-off's clock slew reads 59.8 ps at TT against its 60 ps limit, on
 made smaller: the trim holds 60 ps at SS on the estimate, and the routed leaf nets carry more
 resistance than the estimate (68 ohm/um with their vias on route-7), so the SS limit cannot be
 relaxed as it stands.
+
+The views were then committed (6badbfc, release 1.2), and the release run, ``signoff run
+--release -j 12`` in route-8's clone at that commit, ended in 17 minutes with::
+
+   SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels
 
 The third design: the trim on the extracted clock RC
 ----------------------------------------------------

@@ -23,7 +23,7 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | route-6 | b32bf53 in route-5's clone, again from the tree step; release 1.1 | GDS, full sign-off (fails only rebuilt, the old views), views, read-back | +3.5 (sign-off, extracted) | 0 | +2.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,340 (55.4%) | [route_5.rst](route_5.rst) |
 | route-7 | 30c31ad from the tree step; route-6's tree trimmed by leaf and gate size | final database (50.7 ps skew); the ECO stage stopped with 16 router violations, no sign-off run | +8.6 (flow, extracted) | | -3.0 (flow, before the ECO) | 0 | 16 (ECO) | 1,801 + 164 hold cells | [route_7.rst](route_7.rst) |
 | cts-5 | route-6's placement, the route-7 trim on the extracted clock RC (third design) | tree step only | +0.2 (flow) | | +3.8 (flow) | not routed | not run | 54.9 ps skew at the tree step | [route_7.rst](route_7.rst) |
-| route-8 | 14c5834 from the tree step, with 23da5f8's ECO; the trim and the scan order by leaf; release 1.2 | GDS, full sign-off (fails only rebuilt, the old views), views, read-back | +4.8 (sign-off, extracted) | 0 | +3.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,239 (55.0%) | [route_7.rst](route_7.rst) |
+| route-8 | 14c5834 from the tree step, with 23da5f8's ECO; the trim and the scan order by leaf; release 1.2 (6badbfc) | GDS, full sign-off (fails only rebuilt, the old views), views, read-back, release run SIGNOFF PASS | +4.8 (sign-off, extracted) | 0 | +3.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,239 (55.0%) | [route_7.rst](route_7.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
