@@ -56,7 +56,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
-Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing.
+Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
 
 The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 53.6 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 264.8 ps, meets its 300 ps goal. Three tree designs have now missed the skew goal (runs/route_7.rst), and the item stands in signoff/pending with its best released figure and its causes: the check takes the earliest register by its early arrival, 15 to 20 ps below its late one through the Liberty's pin capacitance ranges; the tree step's estimate overstates the long upper clock nets by branch, so the routed tree parts from the trimmed one by 4 to 21 ps; and the trim's slew limit holds the earliest leaves at BUFx6f. The worst clock pin slew at TT is 59.8 ps, 0.2 ps inside sign-off's limit, on a histogram register behind a leaf that the trim made smaller, so the trim's slew limit cannot be relaxed as it stands. Still open: an ECO stage that must route on a database where the router meets DRT-1231 can stop with violations (route-7, twice, also with the cleanup rounds that the ECO script now runs); route-8's ECO routed clean. Also three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
 
