@@ -196,6 +196,128 @@ ir-floorplan: $(STAMPS)/place.done
 	python3 scripts/ir_report.py $(FLOW_BUILD)/ir
 
 # ---------------------------------------------------------------------------
+# Release 1.3: the LLR_CLIPPED ECO on release 1.2's final database
+# ---------------------------------------------------------------------------
+
+# The RTL, bench, model and case changes are a patch, applied to a copy of the frozen sources
+CLIP = build/clip
+CLIP_SOURCE = $(CLIP)/src
+CLIP_PATCH = eco/llr_clipped.patch
+CLIP_COPIED = rtl tb model tests/cases tests/test_model.py design.json
+CLIP_STAMPS = $(CLIP)/stamps
+CLIP_SYNTH = $(CLIP)/flow/results/asap7/gusset_llr/base/1_2_yosys.v
+CLIP_LOGIC = $(CLIP)/logic/results/asap7/clip_logic/base/1_2_yosys.v
+CLIP_RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/clip
+CLIP_REPORTS = $(FLOW_BUILD)/reports/asap7/gusset_llr/clip
+CLIP_FINAL = $(CLIP_RESULTS)/6_final.odb
+
+define clip_sum
+	@mkdir -p $(CLIP_STAMPS)
+	@{ echo "$(ORFS_SETTINGS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(CLIP_STAMPS)/source.sum: $(CLIP_PATCH) flow/clip_source.py $(shell find $(CLIP_COPIED) -type f 2>/dev/null | sort) FORCE
+	$(clip_sum)
+$(CLIP_STAMPS)/source.done: $(CLIP_STAMPS)/source.sum
+	rm -rf $(CLIP_SOURCE)
+	mkdir -p $(CLIP_SOURCE)/tests
+	cp -r rtl tb model design.json $(CLIP_SOURCE)/
+	cp -r tests/cases tests/test_model.py $(CLIP_SOURCE)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(CLIP_SOURCE) < $(CLIP_PATCH)
+	python3 flow/clip_source.py $(CLIP_SOURCE) --out $(CLIP)/design.json
+	touch $@
+
+# The patched RTL synthesized as the design's own synthesis does it: the reference of equiv
+$(CLIP_STAMPS)/synth.done: $(CLIP_STAMPS)/source.done
+	$(MAKE) --no-print-directory $(CLIP)/flow/stamps/yosys.done FLOW_BUILD=$(CLIP)/flow \
+	  RTL="$$(python3 flow/rtl_files.py --root $(CLIP_SOURCE) files)"
+	touch $@
+
+# The logic that the ECO adds, synthesized with the same settings, and its cells as a Tcl list
+$(CLIP_STAMPS)/logic.sum: eco/clip_logic.sv flow/clip_logic.mk flow/synth.mk FORCE
+	$(clip_sum)
+$(CLIP_STAMPS)/logic.done: $(CLIP_STAMPS)/logic.sum $(CLIP_STAMPS)/synth.done flow/eco_clip_cells.py
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/clip_logic.mk \
+	  WORK_HOME=$(abspath $(CLIP)/logic) GUSSET_BUILD=$(abspath $(CLIP)/flow) $(ORFS_SETTINGS) do-yosys-canonicalize do-yosys
+	python3 flow/eco_clip_cells.py --logic $(CLIP_LOGIC) --synth $(CLIP_SYNTH) --out $(CLIP)/clip_cells.tcl
+	touch $@
+
+# The ECO stage (flow/eco_clip.tcl) writes 6_1_fill.odb of the flow variant clip, whose final
+# report and GDS are then made by the stock steps. Its record is $(CLIP_REPORTS)/6_clip.txt.
+ORFS_CLIP = $(ORFS_LATE) FLOW_VARIANT=clip
+$(STAMPS)/clip.sum: flow/eco_clip.tcl flow/route.mk flow/final_rc.tcl FORCE
+	$(content_sum)
+$(STAMPS)/clip.done: $(STAMPS)/clip.sum $(STAMPS)/eco.done $(CLIP_STAMPS)/logic.done
+	mkdir -p $(CLIP_RESULTS) $(CLIP_REPORTS)
+	cp $(ECO_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_final.sdc
+	$(ORFS_CLIP) GUSSET_START=$(abspath $(ECO_RESULTS)) GUSSET_START_CHAINS=$(abspath $(SCAN_REPORT)) \
+	  GUSSET_CLIP_CELLS=$(abspath $(CLIP)/clip_cells.tcl) RUN_SCRIPT=$(CURDIR)/flow/eco_clip.tcl \
+	  RUN_LOG_NAME_STEM=6_0_clip run
+	$(ORFS_CLIP) do-6_report do-gds
+	touch $@
+
+.PHONY: clip-source clip clip-bench clip-proof clip-handoff clip-handoff-readback clip-scan-shift \
+  clip-layout-checks clip-reset-xcheck clip-signoff
+clip-source: $(CLIP_STAMPS)/source.done
+clip: $(STAMPS)/clip.done
+
+# The counter's wrap at 65536, proved on the patched mapper; the proof must fail on a mapper
+# whose counter saturates
+clip-proof: $(CLIP_STAMPS)/source.done
+	rm -rf $(CLIP)/proof
+	mkdir -p $(CLIP)/proof/saturating
+	cp $(CLIP_SOURCE)/rtl/llr_map.sv eco/clip_wrap_check.sv eco/clip_wrap.sby $(CLIP)/proof/
+	cd $(CLIP)/proof && sby -f clip_wrap.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep "DONE" $(CLIP)/proof/sby.log
+	cp eco/clip_wrap_check.sv eco/clip_wrap.sby $(CLIP)/proof/saturating/
+	sed 's/count_clipped <= count_clipped + 16.d1;/count_clipped <= count_clipped + {15'"'"'d0, ~\&count_clipped};/' \
+	  $(CLIP_SOURCE)/rtl/llr_map.sv > $(CLIP)/proof/saturating/llr_map.sv
+	! cmp -s $(CLIP_SOURCE)/rtl/llr_map.sv $(CLIP)/proof/saturating/llr_map.sv
+	cd $(CLIP)/proof/saturating && ! sby -f clip_wrap.sby prove > sby.log 2>&1
+	@echo "The proof fails on a saturating counter, as it must"
+
+# Scripts of the project on the ECO's database
+CLIP_HANDOFF = $(CLIP)/handoff
+clip-handoff: $(STAMPS)/clip.done
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(CLIP_RESULTS) $(CLIP_HANDOFF)
+
+clip-handoff-readback:
+	python3 scripts/check_pin_order.py --lef $(CLIP_HANDOFF)/gusset_llr.lef --doc doc/integration.rst
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) READBACK_BOUND_PS=$(READBACK_BOUND_PS) \
+	  scripts/handoff.sh --readback $(CLIP_RESULTS) $(CLIP_HANDOFF)
+
+clip-scan-shift: $(STAMPS)/clip.done
+	python3 scripts/scan_shift.py --odb $(CLIP_FINAL) --chains $(CLIP_REPORTS)/scan_chains.txt --out $(CLIP)/scan_shift \
+	  --threads $(NUM_CORES)
+
+clip-layout-checks: $(STAMPS)/clip.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(CLIP_FINAL) --spef $(CLIP_RESULTS)/6_final.spef \
+	  --signoff-report $(SIGNOFF_OUT)/gusset_llr_clip/report.json --threads $(NUM_CORES) \
+	  --report $(CLIP)/check_layout.txt
+
+clip-reset-xcheck: $(CLIP_STAMPS)/source.done
+	GUSSET_DESIGN=$(CLIP)/design.json GUSSET_DESIGN_LABEL=clip bash scripts/reset_xcheck.sh
+
+# Sign-off of the ECO and the project's scripts on its database
+clip-signoff: $(STAMPS)/clip.done
+	$(MAKE) --no-print-directory clip-handoff
+	signoff run signoff/gusset_llr_clip.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr_clip; status=$$?; \
+	  $(MAKE) --no-print-directory clip-proof; proof=$$?; \
+	  $(MAKE) --no-print-directory clip-scan-shift; scan=$$?; \
+	  $(MAKE) --no-print-directory clip-layout-checks; layout=$$?; \
+	  $(MAKE) --no-print-directory clip-reset-xcheck; xcheck=$$?; \
+	  $(MAKE) --no-print-directory clip-handoff-readback; readback=$$?; \
+	  echo "ECO: signoff $$status, proof $$proof, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
+	  test $$status -eq 0 -a $$proof -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
+
+# The ECO's model tests and bench on the patched copy (CI)
+clip-bench: $(CLIP_STAMPS)/source.done
+	cd $(CLIP_SOURCE) && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
+	signoff run signoff/gusset_llr_clip.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/clip_bench
+
+# ---------------------------------------------------------------------------
 # Other targets
 # ---------------------------------------------------------------------------
 
@@ -224,17 +346,19 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/function
 
-# The CI run: model tests and function checks beside the flow through global placement, then
-# the flow-side checks beside signoff --early on what it placed. The last two run in one make,
-# because two makes would both rewrite the content stamps and could see them change.
+# The CI run: model tests, function checks and the ECO's bench and proof beside the flow through
+# global placement, then the flow-side checks beside signoff --early on what it placed. The last
+# two run in one make, because two makes would both rewrite the content stamps and could see them
+# change.
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-model > $(SIGNOFF_OUT)-model.log 2>&1 & model=$$!; \
 	  $(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory clip-bench clip-proof > $(SIGNOFF_OUT)-clip.log 2>&1 & clip=$$!; \
 	  $(MAKE) --no-print-directory gplace NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
-	  wait $$model; model_status=$$?; wait $$function; checks=$$?; \
-	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log; \
-	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0
+	  wait $$model; model_status=$$?; wait $$function; checks=$$?; wait $$clip; clip_status=$$?; \
+	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log $(SIGNOFF_OUT)-clip.log; \
+	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0 -a $$clip_status -eq 0
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-place early NUM_CORES=$(CI_FLOW_CORES)
 
 # Layout picture of the routed design for the README (runs/layout_route.png is made by this)
@@ -272,6 +396,7 @@ clock-levels: $(STAMPS)/eco.done
 	  --label final --pick 3 --against $(RESULTS)/4_cts.odb --against-clock-rc M5 --against-label "tree step" \
 	  --threads $(NUM_CORES) --json $(FLOW_BUILD)/reports/clock_levels.json --report $(FLOW_BUILD)/reports/clock_levels.txt
 
+# Release 1.2's flow and sign-off, then the ECO and its sign-off
 signoff: $(STAMPS)/eco.done
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
@@ -279,8 +404,9 @@ signoff: $(STAMPS)/eco.done
 	  $(MAKE) --no-print-directory layout-checks; layout=$$?; \
 	  $(MAKE) --no-print-directory reset-xcheck; xcheck=$$?; \
 	  $(MAKE) --no-print-directory handoff-readback; readback=$$?; \
-	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
-	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
+	  $(MAKE) --no-print-directory clip-signoff; clip=$$?; \
+	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback, ECO $$clip"; \
+	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0 -a $$clip -eq 0
 
 # Hand-off views for the receiver integrator: GDS, LEF, Liberty per corner, netlist, SPEF and
 # the SDC of each mode

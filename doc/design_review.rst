@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist. Rows 31 to 41 come from a review of the tree trim and the scan order by leaf, made apart from their writing, from the plan, the scripts, the constraints, the limits and run route-7's record, with OpenSTA and odb queries on a tree database of the same scripts (the third design's, on the extracted clock RC) and a scan shift simulation of it.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist. Rows 31 to 41 come from a review of the tree trim and the scan order by leaf, made apart from their writing, from the plan, the scripts, the constraints, the limits and run route-7's record, with OpenSTA and odb queries on a tree database of the same scripts (the third design's, on the extracted clock RC) and a scan shift simulation of it. Rows 42 to 53 come from a review of the plan's section on the LLR_CLIPPED ECO of release 1.3, made apart from its writing, from that section, the interface, the RTL patch, ``eco/clip_logic.sv``, ``flow/eco_clip.tcl``, the constraints and the sign-off configurations, with OpenSTA and odb queries on route-8's database and an Icarus simulation of ``clip_logic`` wired as the script wires it.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,63 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - low
      - The record names the database of each figure, and route-8's make signoff ran make scan-shift.
      - Run route-8: make scan-shift
+   * - 42
+     - The reset synchronizers hold the pin's level and the RTL inverts it after the flop, so the QN of ``u_reset_core.u_sync.q`` is the active-high core reset itself. ``clip_logic`` inverted it once more, and the same for the ring reset. With ten clipped words sent, the patched RTL answers 10 at 0x28 and the ECO logic 0, because its counter is held in reset while the core runs and the ring copy is cleared on every ring cycle.
+     - high
+     - Both resets enter ``clip_logic`` as they are. Each is taken from the branch of its buffer tree nearest to the logic that reads it, not from the tree's root flop 174 um away.
+     - Sign-off ``equiv`` and ``gatesim`` on the ECO's database
+   * - 43
+     - The bench, model and case changes sat in the tree while the patch held only the RTL, so release 1.2's own bench failed 9 of 12 runs ("counter 0x28 rose by 0").
+     - medium
+     - The patch carries every change, and the tree keeps release 1.2's bench.
+     - ``signoff run signoff/gusset_llr.toml --only design,bench``; ``make clip-bench``
+   * - 44
+     - The mapper's 17 new flops went onto five leaves of two quadrant trees and were chained by distance, so most hops crossed leaves whose FF arrivals span 169 to 193 ps, more than the 17 ps hold slack of an unpadded hop. Hold was repaired on estimates and not read again after extraction.
+     - medium
+     - Each family hangs on the fewest leaves nearest its middle (six new flops each at most) and its segment is walked leaf by leaf, ending on the anchor's leaf. The stage stops when setup or hold is negative on the extraction of its result. The repair keeps no margin, because a margin would also pad start paths, which the ECO must not touch.
+     - Sign-off ``slack`` at FF in ``func`` and ``shift``; the ECO record
+   * - 45
+     - No data path to the ``llr_`` pins changed, but the leaves chosen for the mapper flops also clocked 25 of the 83 east output flops, so their clock wiring would be routed again. The count of nets to route also left out the leaf nets.
+     - low
+     - Leaves that clock ``u_llr_map.llr_*`` flops take no new flop. The plan counts the leaf nets among the nets routed again.
+     - Sign-off ``clocks``; ``make clip-layout-checks``
+   * - 46
+     - The ring sees the core's reset through the synchronized configured flag, so for up to about 30 ns after a core reset takes effect a read of 0x21 to 0x28 still shows the last snapshot, while the interface said the counters read zero during the reset. Release 1.2 behaves the same.
+     - low
+     - The interface states the delay. No logic change.
+     - ``test=core_reset``
+   * - 47
+     - The frozen check's start is release 1.2's database as make rebuilds it, so a rebuild that differs from route-8 would carry the ECO without notice.
+     - low
+     - Route-9, the rebuild from a clean checkout, is compared with route-8 file by file before the ECO runs on it.
+     - Run route-9 (runs/release_1_3.rst)
+   * - 48
+     - The clip flag adds one or two gate loads (2.0 fF in all) to each ``sum_llr`` output that also feeds the saturation into ``llr_data``.
+     - none
+     - The worst ``sum_llr`` to ``llr_data`` path has 507.8 ps of setup slack at SS on route-8.
+     - Sign-off ``slack``
+   * - 49
+     - The held crossing at 138 bits through a ring reset or a core reset in mid-transfer, and the count before the core has loaded its configuration.
+     - none
+     - The new bits share the request, acknowledge and load enable of the old ones, and ``held`` changes only while the request is low. After a ring reset, reads from the fourth ring edge on show the core's count. The ring copy stays zero until the configuration has loaded.
+     - ``test=ring_reset``, ``test=core_reset``, ``test=config_reset``
+   * - 50
+     - The count during BIST and in the first cycles after a core reset.
+     - none
+     - A start is accepted only when the core is idle, so ``sum_valid`` stays low, and ``sum_valid`` is reset, so the unreset ``sum_llr`` cannot set the flag. The mapper's reset is the core reset alone, so BIST keeps the count.
+     - ``test=bist``; four-state reset simulation of the patched RTL
+   * - 51
+     - The OR into the D inputs of ``ring_out_data``.
+     - none
+     - On the data word of a read addressed here the hop takes the register file's word, which is zero at 0x28 in release 1.2, and the OR's enable is exactly that condition.
+     - Sign-off ``equiv``
+   * - 52
+     - Chains, scan enable and clock connections of the new flops.
+     - none
+     - The three chains grow by 17, 16 and 16 flops to at most 595, each of one clock, and no anchor or successor is a synchronizer stage. Only root-clock leaves are taken. The ring segment may share a core flop's scan enable net, since ``scan_en`` is one port timed against both clocks in ``shift``.
+     - ``make clip-scan-shift``; sign-off ``shift`` mode
+   * - 53
+     - What the frozen check sees, and whether equiv can pair the new registers.
+     - none
+     - The ECO changes no port, pin, pin order or outline, and no start cell moves. Filler cells, decaps among them, are the only cells that go, and they are excepted. The new flops take the patched synthesis's register names.
+     - Sign-off ``frozen``, ``equiv`` and ``rtl``

@@ -282,7 +282,7 @@ All registers are 16 bits and live in the ring domain, so a read always answers 
      - 0
      - Payload words sent with ``llr_valid`` high in which at least one of the 12 LLRs was clipped by ``sat6``, that is, its value before saturation lay outside -32 to 31. Present from release 1.3 on. In earlier releases 0x28 is unused and reads as zero.
 
-The counters at 0x21 to 0x28 count in the core, wrap at 65536 and are cleared only by a core reset. They and the ``STATUS`` bits 1 to 12 reach the ring as a snapshot that is renewed about every 100 ns, so a read shows the core's state of a little earlier. While the core is in reset or has not yet loaded its configuration, the snapshot shows ``STATUS[1]`` to ``[12]`` and the counters as zero, so a stale core ready is never seen. ``STATUS[5]`` is set when a BIST start is refused and cleared when one is accepted. ``STATUS[3]``, ``[4]`` and ``[12:8]`` keep the result of the last BIST run until the next start or a core reset.
+The counters at 0x21 to 0x28 count in the core, wrap at 65536 and are cleared only by a core reset. They and the ``STATUS`` bits 1 to 12 reach the ring as a snapshot that is renewed about every 100 ns, so a read shows the core's state of a little earlier. While the core is in reset or has not yet loaded its configuration, the snapshot shows ``STATUS[1]`` to ``[12]`` and the counters as zero, so a stale core ready is never seen. The ring learns of a core reset through a synchronizer, so for up to three ring cycles after the reset takes effect a read still shows the last snapshot. ``STATUS[5]`` is set when a BIST start is refused and cleared when one is accepted. ``STATUS[3]``, ``[4]`` and ``[12:8]`` keep the result of the last BIST run until the next start or a core reset.
 
 ``LLR_CLIPPED`` counts a word in the cycle in which it leaves the east pins with ``llr_valid`` high, once however many of its 12 LLRs were clipped. An LLR is clipped when its value before saturation is above 31 or below -32, so a sent LLR of 31 or -32 may or may not have been clipped. Words that never leave the block, such as those of a burst dropped whole or cut short by the buffer, are not counted, and nothing is counted during BIST, since ``llr_valid`` is low. The count follows the rules of the other counters. A core reset clears it, and after a ring reset alone the core keeps its count and the next snapshot shows it.
 

@@ -369,3 +369,43 @@ Test
 ----
 
 Synthesis leaves ``DFFHQx4`` out, and an odb script swaps each ``DFFHQN`` flop for ``SDFH`` and stitches chains in placement order after global placement. After the clock tree each chain is put in order leaf by leaf (see the clock tree section). Chains never mix the two clocks and hold at most 800 flops: 15 core chains and one ring chain of 459 flops. Each chain's last flop drives a BUFx4 placed beside it, which drives the wire to the port buffer at the north pin, so the flop's own net stays short wherever the chain ends. A synchronizer's second stage follows its first stage directly, so no first stage feeds another flop's scan input and no chain ends on one. ``scripts/scan_shift.py`` shifts a random pattern through every chain of the netlist in Icarus, with the chain inverting at each SDFH, which has only QN. The BIST controller runs March C- over all 17 macros in parallel at the core clock, as the interface document describes.
+
+Release 1.3: the LLR_CLIPPED ECO
+--------------------------------
+
+Release 1.3 adds one read-only ring register, ``LLR_CLIPPED`` at 0x28, which counts the payload words sent at the east pins in which at least one LLR was clipped by ``sat6``. It is made as an ECO on release 1.2's final database. The RTL, bench, model and case changes are the patch ``eco/llr_clipped.patch``, which make applies to a copy under ``build/clip``. The frozen sources and release 1.2's flow scripts stay as they are, so make still rebuilds release 1.2's database and its own configuration still signs it off.
+
+Where the flag is taken
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapper's last arithmetic stage registers ``sum_llr``, the rounded 14-bit LLR of each lane, one cycle before the east output flops saturate it. A lane is clipped when its value lies outside -32 to 31, that is, when bits 13 to 5 of ``sum_llr`` are not all equal. The OR of the 12 lane flags, gated by ``sum_valid``, is registered as ``word_clipped``, level with ``llr_valid``, and the 16-bit ``count_clipped`` adds it one cycle later. Both are reset by the core reset alone. Every word that reaches the output flops with ``sum_valid`` leaves the pins, because nothing between them can drop a word, so the count sees exactly the words sent. During BIST ``sum_valid`` stays low. The flag logic reads the ``sum_llr`` flops and nothing else of the datapath, so the east output flops and their 627 ps port budget are untouched. Each of the 108 ``sum_llr`` bits that the flag reads gains one or two gate loads beside the saturation logic that it already drives.
+
+The count joins the status snapshot as bits 137 to 122, so the held word grows from 122 to 138 bits. The new bits are loaded, cleared and qualified exactly as the others: the core side loads them while the request is idle, the ring side takes them while the synchronized request is seen and not yet acknowledged, and clears them while the core is in reset or unconfigured. A read of 0x28 returns bits 137 to 122 of the ring's copy. In release 1.2's read mux 0x28 is an unused address that returns zero, so the ECO ORs the new word, gated by a decode of 0x28 in a read data word, into the D inputs of the 16 ``ring_out_data`` flops instead of rebuilding the mux.
+
+Cells, nets and places
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic is written once more as the small module ``eco/clip_logic.sv``, whose inputs are the QN outputs of release 1.2's registers and the old D nets of the ring output flops. It is synthesized with the design's own settings, and ``flow/eco_clip.tcl`` creates its cells in the database and connects them by the registers' names. Equiv and rtl compare the result with the patched RTL register by register, so the new flops take the patched RTL's names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Registers
+     - Clock
+     - Place
+   * - ``u_llr_map.word_clipped``, ``u_llr_map.count_clipped[15:0]``
+     - ``clk_core``
+     - middle of the ``sum_llr`` registers, east region
+   * - ``u_ring_node.u_status.held[137:122]``
+     - ``clk_core``
+     - middle of the other ``held`` bits
+   * - ``u_ring_node.u_status.destination_data[137:122]``
+     - ``clk_ring``
+     - middle of the other ``destination_data`` bits
+
+The synthesis gives about 340 cells: the 49 flops, about 130 gates of clip detection and the rest for the counter, the load enables and the read OR. The reset synchronizers hold the pin's level, so the QN of each synchronizer's last flop already is the active-high reset, and each reset is taken from the branch of its buffer tree nearest to the logic that reads it. The gates are placed at the mean of the pins that they connect to. Filler cells are removed, the new cells are legalized into the free sites with every start cell locked, and fill is put back after routing.
+
+Each register family hangs on the fewest leaf buffers of its own root clock nearest its middle, never behind a clock gate, with at most six new flops on a leaf, so that no leaf's load grows by more than about 4 fF. Leaves that clock the east output flops take none, so the ``llr_`` ports keep their clock wiring. Each family is one scan segment, inserted after the nearest start flop of its clock that is not a synchronizer stage and whose successor follows it directly, preferably on one of the family's own leaves. The segment is walked leaf by leaf and ends on the anchor's leaf, so its hops see little skew. The three chains that take them grow by 17, 16 and 16 flops, well under 800, and the chain report of the ECO gives the new lengths. The segment's flops share the scan enable net of the start flop nearest to them.
+
+Setup and hold are repaired with the start cells marked dont-touch and no margin, so only the new paths and the nets that gained loads can change. A margin would pad start paths too. The stage stops if setup or hold is negative on the extraction of its result. The nets that must be routed again are the new ones and every start net that gained a pin: about 320 new nets, the 108 ``sum_llr`` outputs, the status and ring hop register outputs that the logic reads, the two reset branches, the 16 old D nets, about ten clock leaves, three scan enable nets and the scan hops at the three insertion points, about 520 in all. They lose their wires, the global router routes them incrementally and the detailed router draws them.

@@ -9,13 +9,16 @@ cd "$root" || exit 2
 
 case_dir=${1:-}
 name=${case_dir:+$(basename "$case_dir")}
-out=build/x4/reset_xcheck${name:+_$name}
+# GUSSET_DESIGN names another design description, such as the ECO's patched copy
+design=${GUSSET_DESIGN:-design.json}
+label=${GUSSET_DESIGN_LABEL:-}
+out=build/x4/reset_xcheck${label:+_$label}${name:+_$name}
 mkdir -p "$out" || exit 2
 
 # Sources from the design description
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ ${#rtl[@]} -eq 0 ]; then
-  echo "RESET XCHECK FAIL: design.json names no RTL files"
+  echo "RESET XCHECK FAIL: $design names no RTL files"
   exit 1
 fi
 
