@@ -408,6 +408,7 @@ dict for {chain line} $chain_lines {
 # is not a synchronizer stage and has a flop after it, on one of the family's own leaves where
 # possible. The segment is walked leaf by leaf, so that its hops see little skew.
 set chain_added [dict create]
+set enable_loads [dict create]
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
@@ -459,13 +460,17 @@ dict for {family members} $families {
     }
 
     set net [pin_net $anchor QN]
-    # One scan enable net for the segment, that of the start flop nearest its middle, so that
-    # few enable nets are routed again
-    set nearest [lindex [lsort -integer -index 1 [lmap other $scan_flops { list $other [distance $middle [center $other]] }]] 0 0]
-    set enable [pin_net $nearest SE]
+    # Each flop takes the scan enable net of its nearest start flop, with at most six new loads
+    # on a net: clip-3 put both status segments on one enable net, whose slew reached 326 ps
+    # against the 320 ps limit once extracted
     foreach inst $order {
         [$inst findITerm SI] connect $net
+        foreach other [lsort -integer -index 1 [lmap other $scan_flops { list $other [distance [center $inst] [center $other]] }]] {
+            set enable [pin_net [lindex $other 0] SE]
+            if {![dict exists $enable_loads $enable] || [dict get $enable_loads $enable] < 6} break
+        }
         [$inst findITerm SE] connect $enable
+        dict incr enable_loads $enable
         set net [pin_net $inst QN]
     }
     [$successor findITerm SI] disconnect
@@ -627,8 +632,12 @@ write_spef $results/6_clip.spef
 read_spef -corner slow $results/6_clip.spef
 read_spef -corner fast $results/6_clip.spef
 set after [figures]
+set faults {}
 if {[dict get $after setup] < 0 || [dict get $after hold] < 0} {
-    utl::error FLW 1023 "negative slack after the ECO: setup [format %.2f [dict get $after setup]] ps, hold [format %.2f [dict get $after hold]] ps"
+    lappend faults "setup [format %.2f [dict get $after setup]] ps, hold [format %.2f [dict get $after hold]] ps"
+}
+foreach key {slew_pins cap_pins fanout_pins} {
+    if {[dict get $after $key] > 0} { lappend faults "[dict get $after $key] $key over" }
 }
 
 # Record
@@ -656,3 +665,7 @@ close $record
 set file [open $reports/6_clip.txt]
 puts [read $file]
 close $file
+if {[llength $faults]} {
+    file rename -force $results/6_1_fill.odb $results/6_1_fill-failed.odb
+    utl::error FLW 1023 "the ECO's result fails: [join $faults {; }] (see $reports/6_clip.txt)"
+}
