@@ -24,6 +24,10 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | route-7 | 30c31ad from the tree step; route-6's tree trimmed by leaf and gate size | final database (50.7 ps skew); the ECO stage stopped with 16 router violations, no sign-off run | +8.6 (flow, extracted) | | -3.0 (flow, before the ECO) | 0 | 16 (ECO) | 1,801 + 164 hold cells | [route_7.rst](route_7.rst) |
 | cts-5 | route-6's placement, the route-7 trim on the extracted clock RC (third design) | tree step only | +0.2 (flow) | | +3.8 (flow) | not routed | not run | 54.9 ps skew at the tree step | [route_7.rst](route_7.rst) |
 | route-8 | 14c5834 from the tree step, with 23da5f8's ECO; the trim and the scan order by leaf; release 1.2 (6badbfc) | GDS, full sign-off (fails only rebuilt, the old views), views, read-back, release run SIGNOFF PASS | +4.8 (sign-off, extracted) | 0 | +3.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | 10,239 (55.0%) | [route_7.rst](route_7.rst) |
+| route-9 | 80c7c42, clean clone, one `make signoff`: release 1.2 rebuilt from committed files | GDS, full sign-off (SIGNOFF PASS, 30 passed), the project's scripts | +4.8 (sign-off, extracted) | 0 | +3.7 (sign-off, SS to FF) | 0 | 0 router, 0 deck markers | route-8's layout: DEF, netlist, SPEF and GDS equal | [release_1_3.rst](release_1_3.rst) |
+| clip-1 | LLR_CLIPPED ECO on route-8's final database, first ECO logic (resets inverted twice) | ECO detailed routing, stopped | not reached | | | | 1,888 in the router's second pass | 350 cells added | [release_1_3.rst](release_1_3.rst) |
+| clip-2 | as clip-1 with the review's fixes (resets, leaves, scan order by leaf) | ECO detailed routing, stopped | not reached | | | | 2,092 after the first pass | 350 cells added, 506 nets to route | [release_1_3.rst](release_1_3.rst) |
+| clip-3 | as clip-2, start wires over new cells routed again | ECO routed and extracted; failed on slew (19 scan enable pins, 325.8 ps) | +4.6 (flow, extracted) | | +3.7 (flow, extracted) | incremental | 0 router | 350 cells added, 1,047 nets routed | [release_1_3.rst](release_1_3.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
