@@ -5,6 +5,8 @@ Gusset-LLR is delivered as one flat hard block, ``gusset_llr``, in ASAP7. The OL
 
 Figures marked route-8 come from the run of release 1.2's flow on the frozen RTL to GDS (run route-8, in the record route-7 in ``runs/``), whose database the views of release 1.2 are written from.
 
+Release 1.3 adds the read-only ring register ``LLR_CLIPPED`` at 0x28, the count of payload words sent with at least one clipped LLR (interface document, Ring registers). It is an ECO on release 1.2's routed database: ports, pin order, outline, macro places and every cell of release 1.2 stay where they were, and 350 cells are added. Its views are in ``views/1.3`` and those of release 1.2 in ``views/1.2``. For an integrator the changes are the new register, three longer scan chains (see Test) and the clock and port timing figures of the ECO's database, which the sections below give for both releases.
+
 Views
 -----
 
@@ -267,24 +269,39 @@ Scan
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and all of them shift while ``scan_en`` is high, in mode ``shift`` at 5 ns on both clocks. Chains 0 to 14 hold ``clk_core`` registers and chain 15 holds the ``clk_ring`` registers, so both clocks must pulse during shift and capture.
 
-.. list-table:: Scan chains of route-8
+.. list-table:: Scan chains of release 1.2 (route-8) and release 1.3 (clip-4)
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length (flops)
+     - Length in release 1.2 (flops)
+     - Length in release 1.3 (flops)
    * - 0, 7
      - ``clk_core``
      - 576
-   * - 1, 2, 4, 6, 8 to 14
+     - 576
+   * - 1, 2, 4, 6, 8 to 12, 14
      - ``clk_core``
      - 577
-   * - 3, 5
+     - 577
+   * - 3
      - ``clk_core``
      - 579
+     - 595
+   * - 5
+     - ``clk_core``
+     - 579
+     - 579
+   * - 13
+     - ``clk_core``
+     - 577
+     - 594
    * - 15
      - ``clk_ring``
      - 459
+     - 475
+
+In release 1.3 the 49 new flops join chain 13 (the mapper's counter and flag), chain 3 (the core side of the status crossing) and chain 15 (its ring side), each as one segment after a flop of the same clock, so the other chains keep their order.
 
 Every scan flop is an ``SDFH`` with only an inverted output, so each chain inverts the data once per flop. A bit shifted into ``scan_in[i]`` appears at ``scan_out[i]`` after as many shift edges as the chain is long, inverted when the length is odd. The chains are stitched in placement order and then put in order by clock leaf after the tree, so their lengths, contents and order change with every layout, and the tester's patterns must come from the release run.
 

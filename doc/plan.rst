@@ -408,4 +408,6 @@ The synthesis gives about 340 cells: the 49 flops, about 130 gates of clip detec
 
 Each register family hangs on the fewest leaf buffers of its own root clock nearest its middle, never behind a clock gate, with at most six new flops on a leaf, so that no leaf's load grows by more than about 4 fF. Leaves that clock the east output flops take none, so the ``llr_`` ports keep their clock wiring. Each family is one scan segment, inserted after the nearest start flop of its clock that is not a synchronizer stage and whose successor follows it directly, preferably on one of the family's own leaves. The segment is walked leaf by leaf and ends on the anchor's leaf, so its hops see little skew. The three chains that take them grow by 17, 16 and 16 flops, well under 800, and the chain report of the ECO gives the new lengths. The segment's flops share the scan enable net of the start flop nearest to them.
 
-Setup and hold are repaired with the start cells marked dont-touch and no margin, so only the new paths and the nets that gained loads can change. A margin would pad start paths too. The stage stops if setup or hold is negative on the extraction of its result. The nets that must be routed again are the new ones and every start net that gained a pin: about 320 new nets, the 108 ``sum_llr`` outputs, the status and ring hop register outputs that the logic reads, the two reset branches, the 16 old D nets, about ten clock leaves, three scan enable nets and the scan hops at the three insertion points, about 520 in all. They lose their wires, the global router routes them incrementally and the detailed router draws them.
+Setup and hold are repaired with the start cells marked dont-touch and no margin, so only the new paths and the nets that gained loads can change. A margin would pad start paths too. The nets that must be routed again are the new ones and every start net that gained a pin: about 320 new nets, the 108 ``sum_llr`` outputs, the status and ring hop register outputs that the logic reads, the two reset branches, the 16 old D nets, about ten clock leaves, the scan enable nets and the scan hops at the three insertion points, about 520 in all. The new cells also stand in sites that start wires on M2 cross, so every start net with an M1 or M2 wire over a new cell is routed again as well, about 540 more. The router would otherwise have to rip those wires up pass by pass, and run clip-2 stalled at 2,092 violations that way. All these nets lose their wires, the global router routes them incrementally and the detailed router draws them. Each new flop takes the scan enable net of its nearest start flop, with at most six new loads on a net, because one enable net with 32 new loads reached 326 ps of slew against the 320 ps limit (clip-3). The stage stops if the extraction of its result shows negative slack or any slew, capacitance or fanout violation.
+
+In clip-4, the run of release 1.3, the ECO added 350 cells (the 338 of ``clip_logic`` and 12 buffers that repair put on six long nets), moved none and routed 1,051 nets again, 536 of them for start wires over new cells. The router needed six passes to reach no violation.

@@ -24,6 +24,10 @@ built = "build/handoff/gusset_llr.lef"
 committed = "views/1.2/gusset_llr_*.lib"
 built = "build/handoff/gusset_llr_*.lib"
 
+# The bench's workload run gives the activity for power
+[power]
+workload = "test=workload"
+
 # Faults that the bench must catch
 [[fault]]
 patch = "tests/faults/first_word_previous_bit.patch"

@@ -14,18 +14,25 @@ synth = "build/clip/flow/results/asap7/gusset_llr/base/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
-# Release 1.2's final database, as make rebuilds it, is the start. Fill is removed where the new
-# cells go and put back after routing, so filler cells are the only ones that may go or move.
+# Release 1.2's final database, as make rebuilds it, is the start. Fill is taken out for the new
+# cells and put back after routing; the check sees no start cell go or move, fill included.
 [frozen]
 start = "build/flow/results/asap7/gusset_llr/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "filler cells are taken out for the new cells and placed again after routing"
+reason = "a late functional change on the taped-out layout: nothing of release 1.2 moves"
+
+# The bench's workload run, which reads its cases from the patched copy, gives the activity
+[power]
+workload = "test=workload,cases=cases"
 
 # The ECO's own targets
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
 
 [[goal]]
 figure = "nets_rerouted"
