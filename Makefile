@@ -361,9 +361,10 @@ ci:
 	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0 -a $$clip_status -eq 0
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-place early NUM_CORES=$(CI_FLOW_CORES)
 
-# Layout picture of the routed design for the README (runs/layout_route.png is made by this)
-layout-picture: $(STAMPS)/eco.done
-	GUSSET_ODB=$(FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
+# Layout picture of the released design, the ECO's database, for the README (runs/layout_route.png
+# is made by this)
+layout-picture: $(STAMPS)/clip.done
+	GUSSET_ODB=$(CLIP_FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
 # Sign-off: the flow to GDS, the signoff command, and the project's own scripts

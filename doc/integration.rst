@@ -162,29 +162,46 @@ Clocks
 
 Each clock drives its own tree inside the block, built from the pin. The timing model gives the insertion of each tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, without derates and without a driver on the pin:
 
-.. list-table:: Clock insertion in the models of route-8 (rising edge, ps)
+.. list-table:: Clock insertion in the models of release 1.2 (route-8) and release 1.3 (clip-4) (rising edge, ps)
    :header-rows: 1
 
    * - Clock
+     - Release
      - SS min
      - SS max
      - FF min
      - FF max
      - Mean arrival SS, FF
    * - ``clk_core``
+     - 1.2
      - 151.3
      - 240.7
      - 102.1
      - 167.1
      - 216.5, 141.7
+   * - ``clk_core``
+     - 1.3
+     - 151.4
+     - 241.4
+     - 102.1
+     - 167.5
+     - 216.8, 141.9
    * - ``clk_ring``
+     - 1.2
      - 101.0
      - 119.4
      - 66.0
      - 81.5
      - 109.5, 73.6
+   * - ``clk_ring``
+     - 1.3
+     - 101.0
+     - 124.1
+     - 66.0
+     - 84.8
+     - 110.3, 74.1
 
-The last column is the mean arrival at the block's registers, from the flat timing of ``make handoff-readback`` on route-8, with no driver on the pin and with the wire from the pin to the first buffer. The port budgets below count from that mean, not from the pin. The top-level tree must therefore be balanced so that the registers outside see their edge when the block's registers do on average, which is the pin arrival plus the mean. For example, at SS the deserializer's registers must be clocked 216 ps after the edge reaches ``clk_core``, and at FF 142 ps after it. Release 1.1 needed 213 and 141 ps and release 1.0 275 and 175 ps, so a top built for an earlier release must be balanced again. The setup and hold arcs of the model include the latency of each register behind a port, so the spread between the minimum and the maximum needs no allowance of its own at the top. The minimum of ``clk_core`` is an SRAM clock pin: the tree sets each SRAM's clock 48 to 67 ps ahead of the mean register on purpose (see the plan, clock tree). The flat timing of route-1 lacked the pin wires, and its ``clk_ring`` mean then read below the model's minimum; with the wires it lies between minimum and maximum. The plan's goals for the insertion and the skew of ``clk_core`` are 300 ps and 40 ps at SS, as ``make layout-checks`` reads them on the extracted final database with the input's ``BUFx2`` on the pin and the OCV derates off, late rise for the latest register and early rise for the earliest. Route-8 meets the insertion at 264.8 ps and misses the skew at 53.6 ps (release 1.1: 274.1 and 64.0 ps, release 1.0: 370.6 and 77.5 ps).
+The last column is the mean arrival at the block's registers, from the flat timing of ``make handoff-readback`` on route-8, with no driver on the pin and with the wire from the pin to the first buffer. The port budgets below count from that mean, not from the pin. The top-level tree must therefore be balanced so that the registers outside see their edge when the block's registers do on average, which is the pin arrival plus the mean. For example, at SS the deserializer's registers must be clocked 216 ps after the edge reaches ``clk_core``, and at FF 142 ps after it. Release 1.1 needed 213 and 141 ps and release 1.0 275 and 175 ps, so a top built for an earlier release must be balanced again. The setup and hold arcs of the model include the latency of each register behind a port, so the spread between the minimum and the maximum needs no allowance of its own at the top. The minimum of ``clk_core`` is an SRAM clock pin: the tree sets each SRAM's clock 48 to 67 ps ahead of the mean register on purpose (see the plan, clock tree). The flat timing of route-1 lacked the pin wires, and its ``clk_ring`` mean then read below the model's minimum; with the wires it lies between minimum and maximum. The plan's goals for the insertion and the skew of ``clk_core`` are 300 ps and 40 ps at SS, as ``make layout-checks`` reads them on the extracted final database with the input's ``BUFx2`` on the pin and the OCV derates off, late rise for the latest register and early rise for the earliest. Route-8 meets the insertion at 264.8 ps and misses the skew at 53.6 ps (release 1.1: 274.1 and 64.0 ps, release 1.0: 370.6 and 77.5 ps). Release 1.3 moves the mean arrivals by under 1 ps, so a top balanced for release 1.2 needs no change. Its ``clk_core`` insertion and skew are 265.5 and 54.2 ps, and the ``clk_ring`` maximum grows by 4.6 ps at SS because the 16 new ring-side flops hang on the ring's leaves. In the flat timing of the read-back every port group of release 1.3 lies within 1.2 ps of release 1.2's slack, the ``ring_`` setup rows aside (13.7 ps less of more than 5 ns), and the models read back within 0.80 ps of it.
 
 Port budgets
 ------------

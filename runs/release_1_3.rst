@@ -89,3 +89,66 @@ loads; the estimate before routing had seen no violation. Each new flop now take
 net of its nearest start flop with at most six new loads a net, and the stage stops, keeping
 its database as ``6_1_fill-failed.odb``, when the extraction of its result shows negative slack
 or any slew, capacitance or fanout violation.
+
+clip-4: release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+``make clip NUM_CORES=12`` in route-9's build folder, at eae7fdf: the patched copy, its
+synthesis (74,076 cells), the synthesis of ``clip_logic`` (338 cells) and the ECO stage. The
+stage took 18.8 minutes from the start database to the final database and GDS: 12.1 minutes of
+``eco_clip.tcl``, 5.4 of the final report and 1.0 of the GDS. From its record
+(``reports/.../clip/6_clip.txt``)::
+
+    Cells added (fill aside): 350
+    Start cells moved or changed: 0
+    Nets routed again: 1051, and 0 after DRT-1231
+    Router violations: 0 after 1 attempts
+
+    figure                          start       placed   after repair  after route
+                                extracted    estimated      estimated    extracted
+    setup WNS (ps)                   4.75         4.75           4.75         4.56
+    hold WNS (ps)                    3.73         2.44           3.73         2.26
+    worst slew (ps)                 287.7        287.7          287.7       289.78
+    slew pins over                      0            0              0            0
+
+The router's passes ended at 4,064, 172, 88, 2, 2 and 0 violations. Of the 1,051 nets, 536 were
+start nets with M2 wires over new cells. Repair put 12 buffers on six long new nets (the count
+to the status crossing's held word, about 100 um) for slew, and found no setup or hold
+violation. The mapper family sits on leaves 10 and 11 of the first quadrant tree and leaf 24 of
+the third; the held word on leaves 44 to 46 and the ring side on ring leaves 10, 12 and 13. No
+leaf of an east output flop took a new flop. The chains grew as planned: 3 to 595, 13 to 594
+and 15 to 475 flops.
+
+``make clip-signoff`` at eae7fdf (22 minutes at 12 threads)::
+
+    SIGNOFF FAIL gusset_llr_clip (not signed off): 26 passed; failed: frozen, power, ir, rebuilt
+
+- ``rebuilt``: the views of release 1.3 were not yet committed (they are the ones that this run
+  wrote).
+- ``power``, ``ir``: the configuration named the workload run ``test=workload``, release 1.2's
+  name; the patched bench's runs carry the case folder in their names
+  (``test=workload,cases=cases``). Each configuration now names its own workload run.
+- ``frozen``: ``frozen.except names that match no change: FILLER*``. The check does not see the
+  fill that the stage takes out and puts back as changed, so the exception went.
+
+``signoff run --only power,ir,frozen`` on the same database after those fixes passed: power
+176.71 mW on the workload (release 1.2: 176.66 mW), IR drop 1.59%, frozen 5 of 5. The figures
+of the full run: setup +4.56 ps and hold +2.26 ps worst over every mode and corner (release 1.2:
++4.75 and +3.73 ps; the hold minimum is at FF), cells added 350, removed, resized and moved 0,
+nets routed again 1,063, cell area 10,285 um2, wire length 384,905 um, 68,471 timed endpoints.
+Equiv passed on 6 of 6 items and rtl on 7 of 7 (5 of 30,351 points rest on random runs), gate
+simulation 24 of 24, mutants 26 of 30 and 18 of 20, none surviving in the new logic.
+
+The project's scripts on the ECO's database: the wrap proof passed and failed as it must on a
+saturating counter; the scan shift passed on all 16 chains (128 bits each, 0 mismatches); the
+four-state reset simulation of the patched RTL passed; ``make clip-layout-checks`` gave SLVT
+10.6%, utilization 55.2%, every output port driver passing, and ``clk_core`` skew 54.2 ps
+(earliest 211.3, latest 265.5 ps), which fails the plan's 40 ps goal as release 1.2 does and is
+within the ECO's 2 ps of release 1.2's 53.6 and 264.8 ps. ``clk_ring`` skew went from 20.2 to
+24.9 ps and its insertion from 159.0 to 163.6 ps: the 16 ring-side flops hang on ring leaves,
+and the ring tree has few leaves to share them. The IR read-back of that check failed for want of
+an IR item in the first report. The hand-off read-back put every port group within 0.80 ps of
+flat timing.
+
+Not done in this record: a ``make signoff`` of one commit from a clean checkout through both
+configurations; the ECO stage and its sign-off ran in route-9's build folder at later commits.

@@ -4,9 +4,63 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run route-8 (release 1.2) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+Run clip-4 (release 1.3) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
 
-## Targets
+## Release 1.3
+
+Release 1.3 adds one read-only ring register, `LLR_CLIPPED` at 0x28, which counts the payload words sent with at least one LLR clipped by `sat6` (doc/interface.rst). It is a functional ECO on release 1.2's final database: the RTL, bench, model and case changes are the patch `eco/llr_clipped.patch`, which make applies to a copy under `build/clip`, and `flow/eco_clip.tcl` adds the synthesized logic of `eco/clip_logic.sv` to the routed database by query (doc/plan.rst, section Release 1.3). Release 1.2's sources and flow scripts are unchanged, so `make` still rebuilds release 1.2 and `signoff/gusset_llr.toml` still signs it off. The ECO has its own configuration, `signoff/gusset_llr_clip.toml`, with the same locked limits, a `[frozen]` table on release 1.2's final database and its own goals. Release 1.3's views are in `views/1.3`, release 1.2's in `views/1.2`.
+
+Figures come from run clip-4, `make clip` and `make clip-signoff` in the build folder of route-9, the rebuild of release 1.2 from a clean checkout, whose layout equals route-8's (runs/release_1_3.rst). Power and IR drop come from `signoff run --only power,ir` on the same database after the configuration named the workload run of the patched bench. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` on the patched copy |
+| Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
+| Bench runs on the patched RTL | all pass | 16 of 16 items; on release 1.2's RTL the patched bench fails 10 of 12 runs, on 0x28 alone | signoff bench |
+| `LLR_CLIPPED` wraps at 65536 | proved | proved (abc pdr); the proof fails on a saturating counter | `make clip-proof` |
+| Final netlist against the patched RTL | matches | matches (5 of 30,351 points rest on random runs) | signoff equiv, rtl |
+| BIST and the new runs on the routed netlist | pass | 24 of 24 gate simulations (synthesized and routed netlists) | signoff gatesim |
+| Line and branch coverage | 90% each | 99.6% and 98.5% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; none survives in the new logic | signoff mutants |
+| Setup in every mode at SS, TT and FF | met | +4.6 ps worst | signoff slack |
+| Hold in every mode at SS, TT and FF | met | +2.3 ps worst (FF) | signoff slack |
+| Slew, capacitance and fanout | within limits | no pin over | signoff electrical |
+| Release 1.2's layout kept | ports, pins, pin order, outline, placement | kept; no start cell moved or removed | signoff frozen |
+| Cells added, moved | at most 600, none moved | 350 added, 0 moved, 0 removed, 0 resized | signoff frozen, goals |
+| Nets routed again | at most 2,000 | 1,063 | signoff frozen, goals |
+| Static IR drop | at most 2% per rail | 1.59% | signoff ir |
+| Power on the workload | within 1% of release 1.2 (176.7 mW) | 176.7 mW (+0.03%) | signoff power |
+| DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs, routing |
+| Scan shift through every chain | passes | 16 of 16 chains of the ECO's routed netlist | `make clip-scan-shift` |
+| Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles (patched RTL) | `make clip-reset-xcheck` |
+| SLVT share of cells | at most 35% | 10.6% | `make clip-layout-checks` |
+| Output port drivers | x4, or at most 20 um to the port buffer | all pass | `make clip-layout-checks` |
+| `clk_core` skew and insertion | at most 2 ps worse than release 1.2 | 54.2 ps (+0.6), 265.5 ps (+0.7) | `make clip-layout-checks` |
+| Clock skew (plan goal 40 ps) | goal | open: clk_core 54.2 ps; clk_ring 24.9 ps | `make clip-layout-checks` |
+| Hand-off read-back | within 3 ps | within 0.80 ps | `make clip-handoff-readback` |
+
+### Release 1.3 against release 1.2
+
+| Figure | Release 1.2 (route-8) | Release 1.3 (clip-4) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 350, 0, 0, 0 (fill is taken out and put back in place) |
+| Nets routed again | | 1,063 (sign-off); the ECO routed 1,051, 536 of them for start wires over new cells |
+| Setup WNS, func and mbist (SS, TT, FF) | +4.8, +133.0, +176.7 ps | +4.6, +132.1, +176.3 ps |
+| Setup WNS, shift (SS, TT, FF) | +912.8, +1,328.7, +1,566.2 ps | +908.3, +1,324.3, +1,561.8 ps |
+| Hold WNS, every mode (SS, TT, FF) | +10.9, +9.6, +3.7 ps | +10.8, +9.5, +2.3 ps |
+| Power on the workload (SS) | 176.66 mW | 176.71 mW |
+| Clock network power | 3.35 mW | 3.36 mW |
+| Cell area | 10,239 um2 | 10,285 um2 |
+| Cells after routing, taps and fill aside | 73,943 | 74,293 |
+| Wire length | 377,643 um | 384,905 um |
+| Scan chains | 3 and 5: 579; 13: 577; 15: 459 flops | 3: 595; 13: 594; 15: 475; the rest unchanged |
+| clk_core skew, insertion (SS, derates off) | 53.6 ps, 264.8 ps | 54.2 ps, 265.5 ps |
+| clk_ring skew, insertion | 20.2 ps, 159.0 ps | 24.9 ps, 163.6 ps |
+| Worst clock pin slew at TT (limit 60 ps) | 59.8 ps | 59.8 ps |
+| Static IR drop | 1.59% | 1.59% |
+| ECO stage at 12 threads | | 18.8 min from the start database to the final database and GDS (ECO script 12.1 min, final report 5.4 min, GDS 1.0 min) |
+
+## Release 1.2
 
 Figures come from run route-8 (runs/route_7.rst), the flow of release 1.2: `make signoff` in a clone whose build folder held route-6's stages up to placement, which had not changed, so it ran from the tree step to GDS, sign-off and the project's scripts. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
@@ -56,6 +110,10 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
+Release 1.3 is the ECO's database of run clip-4 with the views that `make clip-handoff` wrote from it. Its first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. The IR read-back of `make clip-layout-checks` had no IR figure in that first report and is read again on the release run's report.
+
+Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed; one `make signoff` from a clean checkout at one commit through both configurations has not been run yet.
+
 Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
 
 The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 53.6 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 264.8 ps, meets its 300 ps goal. Three tree designs have now missed the skew goal (runs/route_7.rst), and the item stands in signoff/pending with its best released figure and its causes: the check takes the earliest register by its early arrival, 15 to 20 ps below its late one through the Liberty's pin capacitance ranges; the tree step's estimate overstates the long upper clock nets by branch, so the routed tree parts from the trimmed one by 4 to 21 ps; and the trim's slew limit holds the earliest leaves at BUFx6f. The worst clock pin slew at TT is 59.8 ps, 0.2 ps inside sign-off's limit, on a histogram register behind a leaf that the trim made smaller, so the trim's slew limit cannot be relaxed as it stands. Still open: an ECO stage that must route on a database where the router meets DRT-1231 can stop with violations (route-7, twice, also with the cleanup rounds that the ECO script now runs); route-8's ECO routed clean. Also three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
@@ -70,11 +128,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
+It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, and beside both the ECO's model self-checks and bench on the patched copy (`make clip-bench`) and the wrap proof (`make clip-proof`); then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It then runs the ECO (`make clip`: the patched copy, its synthesis, the synthesis of `eco/clip_logic.sv` and `flow/eco_clip.tcl` on the final database) and `make clip-signoff`: the views of release 1.3, `signoff run signoff/gusset_llr_clip.toml`, and the same scripts on the ECO's database (`make clip-proof`, `clip-scan-shift`, `clip-layout-checks`, `clip-reset-xcheck`, `clip-handoff-readback`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
 
-Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and `signoff`, which is the project's sign-off.
+Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, SymbiYosys with ABC and Yices, Verilator, Icarus Verilog, KLayout, GNU patch, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
 ## Repository
 
@@ -85,9 +143,10 @@ Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with re
 | model/ | bit-accurate reference model, channel model and case generator |
 | tests/ | generated cases (tests/cases) and the model's self-checks |
 | constraints/ | SDC by mode: func, shift, mbist |
-| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, and the ECO step on the routed database |
+| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, the repair ECO on the routed database, and the LLR_CLIPPED ECO (eco_clip.tcl with its cell list reader and synthesis settings) |
 | scripts/ | flow-side checks, scan shift simulation, layout checks and hand-off |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of release 1.2 and of the ECO, their shared settings, and the locked limits |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
-| views/ | hand-off abstract (LEF) and timing models (Liberty at SS and FF, late and early), written by `make handoff` from the final database; every sign-off run holds them equal to the rebuilt ones |
+| eco/ | release 1.3's ECO: the patch of RTL, bench, model and cases, the added logic as the ECO inserts it, and the wrap proof |
+| views/ | hand-off abstract (LEF) and timing models (Liberty at SS and FF, late and early): views/1.2 from release 1.2's final database (`make handoff`), views/1.3 from the ECO's (`make clip-handoff`); each configuration's sign-off run holds its own equal to the rebuilt ones |
