@@ -150,5 +150,28 @@ and the ring tree has few leaves to share them. The IR read-back of that check f
 an IR item in the first report. The hand-off read-back put every port group within 0.80 ps of
 flat timing.
 
+Release run
+~~~~~~~~~~~
+
+Release 1.3 is commit b478031, which holds clip-4's views in ``views/1.3``. At that commit, on
+clip-4's database, ``signoff run signoff/gusset_llr_clip.toml --release -j 12`` took 12.9
+minutes::
+
+    PASS  frozen       5 of 5 items passed, 173 s
+    PASS  rtl          7 of 7 items passed, 764 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults
+
+With that report ``scripts/check_layout.py`` on the ECO's database read the IR drop back (1.59%
+VDD, 1.01% VSS, sources on the bump points) and passed every item but the ``clk_core`` skew
+goal. At the same commit ``signoff run signoff/gusset_llr.toml --only lock,rebuilt`` on route-9
+passed, with release 1.2's views now in ``views/1.2``; release 1.2's full sign-off was last run by
+route-9 at 80c7c42, before its configuration took the shared settings from
+``signoff/gusset_llr_common.toml``, and its power check alone (176.66 mW) after it.
+
+The ECO's configuration lists no ``[[fault]]``: release 1.2's planted fault patches the frozen
+RTL, which the ECO's design does not read.
+
 Not done in this record: a ``make signoff`` of one commit from a clean checkout through both
 configurations; the ECO stage and its sign-off ran in route-9's build folder at later commits.

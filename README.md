@@ -10,7 +10,7 @@ Run clip-4 (release 1.3) after routing, north up, each cell coloured by its unit
 
 Release 1.3 adds one read-only ring register, `LLR_CLIPPED` at 0x28, which counts the payload words sent with at least one LLR clipped by `sat6` (doc/interface.rst). It is a functional ECO on release 1.2's final database: the RTL, bench, model and case changes are the patch `eco/llr_clipped.patch`, which make applies to a copy under `build/clip`, and `flow/eco_clip.tcl` adds the synthesized logic of `eco/clip_logic.sv` to the routed database by query (doc/plan.rst, section Release 1.3). Release 1.2's sources and flow scripts are unchanged, so `make` still rebuilds release 1.2 and `signoff/gusset_llr.toml` still signs it off. The ECO has its own configuration, `signoff/gusset_llr_clip.toml`, with the same locked limits, a `[frozen]` table on release 1.2's final database and its own goals. Release 1.3's views are in `views/1.3`, release 1.2's in `views/1.2`.
 
-Figures come from run clip-4, `make clip` and `make clip-signoff` in the build folder of route-9, the rebuild of release 1.2 from a clean checkout, whose layout equals route-8's (runs/release_1_3.rst). Power and IR drop come from `signoff run --only power,ir` on the same database after the configuration named the workload run of the patched bench. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run clip-4, `make clip` and `make clip-signoff` in the build folder of route-9, the rebuild of release 1.2 from a clean checkout, whose layout equals route-8's (runs/release_1_3.rst). The release run of release 1.3 (commit b478031) on the same database passed every check. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Figures come from run clip-4, `make clip` and `make clip-signoff` in the build f
 | Release 1.2's layout kept | ports, pins, pin order, outline, placement | kept; no start cell moved or removed | signoff frozen |
 | Cells added, moved | at most 600, none moved | 350 added, 0 moved, 0 removed, 0 resized | signoff frozen, goals |
 | Nets routed again | at most 2,000 | 1,063 | signoff frozen, goals |
-| Static IR drop | at most 2% per rail | 1.59% | signoff ir |
+| Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS | signoff ir |
 | Power on the workload | within 1% of release 1.2 (176.7 mW) | 176.7 mW (+0.03%) | signoff power |
 | DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs, routing |
 | Scan shift through every chain | passes | 16 of 16 chains of the ECO's routed netlist | `make clip-scan-shift` |
@@ -38,6 +38,7 @@ Figures come from run clip-4, `make clip` and `make clip-signoff` in the build f
 | `clk_core` skew and insertion | at most 2 ps worse than release 1.2 | 54.2 ps (+0.6), 265.5 ps (+0.7) | `make clip-layout-checks` |
 | Clock skew (plan goal 40 ps) | goal | open: clk_core 54.2 ps; clk_ring 24.9 ps | `make clip-layout-checks` |
 | Hand-off read-back | within 3 ps | within 0.80 ps | `make clip-handoff-readback` |
+| Release run | SIGNOFF PASS | SIGNOFF PASS gusset_llr_clip: 31 passed | `signoff run --release` at b478031 |
 
 ### Release 1.3 against release 1.2
 
@@ -89,7 +90,7 @@ Figures come from run route-8 (runs/route_7.rst), the flow of release 1.2: `make
 
 ## Releases
 
-Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, and release 1.1 is commit 4e254ce, with run route-6. Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
+Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, release 1.1 is commit 4e254ce, with run route-6, release 1.2 is commit 6badbfc, with run route-8, and release 1.3 is commit b478031, with run clip-4 (above). Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
 
 | Figure | Release 1.0 (route-3) | Release 1.1 (route-6) | Release 1.2 (route-8) |
 |---|---|---|---|
@@ -110,8 +111,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
-Release 1.3 is the ECO's database of run clip-4 with the views that `make clip-handoff` wrote from it. Its first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. The IR read-back of `make clip-layout-checks` had no IR figure in that first report and is read again on the release run's report.
-
+Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
 Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed; one `make signoff` from a clean checkout at one commit through both configurations has not been run yet.
 
 Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
