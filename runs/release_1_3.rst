@@ -173,5 +173,12 @@ route-9 at 80c7c42, before its configuration took the shared settings from
 The ECO's configuration lists no ``[[fault]]``: release 1.2's planted fault patches the frozen
 RTL, which the ECO's design does not read.
 
+Weaknesses of the bench that the new runs leave: a count in one run stays at or below 455, so
+a fault that holds bits 9 to 15 of the counter is caught only by the wrap proof, which reads
+the RTL and not a netlist; the snapshot age that mid-traffic reads allow (300 ns) is the bench's
+reading of "about every 100 ns"; the first read after a ring reset accepts zero as well as the
+kept count. With other draws (seeds 1 to 3) every mutant in the new logic was caught; seed 3
+left one survivor in the read decode of 0x24, which the new address sweep did not catch.
+
 Not done in this record: a ``make signoff`` of one commit from a clean checkout through both
 configurations; the ECO stage and its sign-off ran in route-9's build folder at later commits.
