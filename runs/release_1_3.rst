@@ -165,10 +165,12 @@ minutes::
 
 With that report ``scripts/check_layout.py`` on the ECO's database read the IR drop back (1.59%
 VDD, 1.01% VSS, sources on the bump points) and passed every item but the ``clk_core`` skew
-goal. At the same commit ``signoff run signoff/gusset_llr.toml --only lock,rebuilt`` on route-9
-passed, with release 1.2's views now in ``views/1.2``; release 1.2's full sign-off was last run by
-route-9 at 80c7c42, before its configuration took the shared settings from
-``signoff/gusset_llr_common.toml``, and its power check alone (176.66 mW) after it.
+goal. Release 1.2's configuration now takes its shared settings from ``signoff/gusset_llr_common.toml``
+and its views from ``views/1.2``. At d5147b1 ``signoff run signoff/gusset_llr.toml --release -j 7``
+on route-9's database ended ``SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen,
+antenna, levels`` in 16.5 minutes, so both configurations pass on their own databases in the same
+tree. A fresh clone of d5147b1 with an empty HOME ran ``.ci/run`` in 13.9 minutes with every step
+passing, the ECO's model tests, bench and proof among them.
 
 The ECO's configuration lists no ``[[fault]]``: release 1.2's planted fault patches the frozen
 RTL, which the ECO's design does not read.
