@@ -172,8 +172,13 @@ antenna, levels`` in 16.5 minutes, so both configurations pass on their own data
 tree. A fresh clone of d5147b1 with an empty HOME ran ``.ci/run`` in 13.9 minutes with every step
 passing, the ECO's model tests, bench and proof among them.
 
-The ECO's configuration lists no ``[[fault]]``: release 1.2's planted fault patches the frozen
-RTL, which the ECO's design does not read.
+The release run listed no ``[[fault]]`` for the ECO: release 1.2's planted fault patches the
+frozen RTL, which the ECO's design does not read. After it the configuration gained one, a clip
+flag that leaves out lane 11 in the patched copy (``tests/faults/clip_lane11_missed.patch``).
+``signoff run --only faults`` on clip-4's build caught it in the workload run::
+
+    caught by bench:run/test=workload,cases=cases: BENCH FAIL at 5853.300 ns: case workload:
+    counter 0x28 rose by 216, expected 225
 
 Weaknesses of the bench that the new runs leave: a count in one run stays at or below 455, so
 a fault that holds bits 9 to 15 of the counter is caught only by the wrap proof, which reads

@@ -46,3 +46,8 @@ built = "build/clip/handoff/gusset_llr.lef"
 [[rebuilt]]
 committed = "views/1.3/gusset_llr_*.lib"
 built = "build/clip/handoff/gusset_llr_*.lib"
+
+# A fault in the patched copy that the ECO's bench must catch. make clip-source builds the copy.
+[[fault]]
+patch = "tests/faults/clip_lane11_missed.patch"
+fails = "bench"
