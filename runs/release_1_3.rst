@@ -181,7 +181,7 @@ flag that leaves out lane 11 in the patched copy (``tests/faults/clip_lane11_mis
     counter 0x28 rose by 216, expected 225
 
 At eea1c53, which holds that fault, the release run on clip-4's database ended
-``SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`` in 13.1 minutes.
+``SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels``.
 
 Weaknesses of the bench that the new runs leave: a count in one run stays at or below 455, so
 a fault that holds bits 9 to 15 of the counter is caught only by the wrap proof, which reads
