@@ -190,5 +190,53 @@ reading of "about every 100 ns"; the first read after a ring reset accepts zero 
 kept count. With other draws (seeds 1 to 3) every mutant in the new logic was caught; seed 3
 left one survivor in the read decode of 0x24, which the new address sweep did not catch.
 
-Not done in this record: a ``make signoff`` of one commit from a clean checkout through both
-configurations; the ECO stage and its sign-off ran in route-9's build folder at later commits.
+Route-10: both configurations from one clean checkout
+-----------------------------------------------------
+
+Route-9 built release 1.2 at 80c7c42, and the ECO stage and its sign-off then ran in route-9's
+build folder at later commits, where make redid only what had changed. Route-10 is one
+``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` in a fresh clone of main at a42f546, with an
+empty build folder and an empty HOME, on a newly installed machine of the same kind (Debian
+13, OpenROAD 26Q2, Yosys 0.69). It ran release 1.2's flow, its sign-off and scripts, then the
+ECO stage, the ECO's sign-off and its scripts, in 127 minutes::
+
+    SIGNOFF PASS gusset_llr: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, record
+    signoff 0, scan-shift 0, layout-checks 1, reset-xcheck 0, handoff-readback 0, ECO 1
+    ECO: signoff 0, proof 0, scan-shift 0, layout-checks 2, reset-xcheck 0, handoff-readback 0
+
+The two non-zero exits are ``scripts/check_layout.py``, and each fails only on the
+``clk_core`` skew goal, which stands in signoff/pending: 53.6 ps on release 1.2's database and
+54.2 ps on the ECO's (insertion 264.8 and 265.5 ps). Every other item of both layout checks
+passed, as did the scan shift on all 16 chains of each routed netlist, the four-state reset
+simulation of each RTL, the wrap proof (and its failure on a saturating counter) and both
+hand-off read-backs (within 0.80 ps of flat timing on the ECO's views). The LEF written from
+the ECO's database equals ``views/1.3/gusset_llr.lef``, and ``rebuilt`` passed in both
+configurations.
+
+Every figure that either sign-off run reports equals the one in runs/signoff.csv from route-9
+and clip-4 (setup, hold, power, cell area, wire length, timed and excepted endpoints, cell
+count, bench figures). The ECO stage added the same 350 cells, routed the same 1,051 nets, and
+its record gives the same slack at each step (setup +4.56 ps and hold +2.26 ps after routing).
+The stage took 16.0 minutes at 12 threads from the start database to the final database and GDS
+(12:08 to 12:24 by the files' times), with a three-thread bench run on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of route-10
+     - Minutes
+   * - Release 1.2's flow, synthesis to the repair ECO's GDS
+     - 67
+   * - Hand-off views, sign-off of ``gusset_llr``, the project's scripts, read-back
+     - 20
+   * - Patched copy, its synthesis and ``clip_logic``
+     - 2
+   * - ECO stage to the final database and GDS
+     - 16
+   * - Hand-off views, sign-off of ``gusset_llr_clip``, the project's scripts, read-back
+     - 22
+
+So release 1.2's database and release 1.3's are rebuilt from committed files alone and pass
+both configurations, the skew goal aside.
+

@@ -10,7 +10,7 @@ Run clip-4 (release 1.3) after routing, north up, each cell coloured by its unit
 
 Release 1.3 adds one read-only ring register, `LLR_CLIPPED` at 0x28, which counts the payload words sent with at least one LLR clipped by `sat6` (doc/interface.rst). It is a functional ECO on release 1.2's final database: the RTL, bench, model and case changes are the patch `eco/llr_clipped.patch`, which make applies to a copy under `build/clip`, and `flow/eco_clip.tcl` adds the synthesized logic of `eco/clip_logic.sv` to the routed database by query (doc/plan.rst, section Release 1.3). Release 1.2's sources and flow scripts are unchanged, so `make` still rebuilds release 1.2 and `signoff/gusset_llr.toml` still signs it off. The ECO has its own configuration, `signoff/gusset_llr_clip.toml`, with the same locked limits, a `[frozen]` table on release 1.2's final database and its own goals. Release 1.3's views are in `views/1.3`, release 1.2's in `views/1.2`.
 
-Figures come from run clip-4, `make clip` and `make clip-signoff` in the build folder of route-9, the rebuild of release 1.2 from a clean checkout, whose layout equals route-8's (runs/release_1_3.rst). The release run of release 1.3 (commit b478031) on the same database passed every check. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run clip-4, `make clip` and `make clip-signoff` in the build folder of route-9, the rebuild of release 1.2 from a clean checkout, whose layout equals route-8's (runs/release_1_3.rst). Route-10, one `make signoff` from a clean checkout of a42f546 through both configurations, gave the same figures. The release run of release 1.3 (commit b478031) on the same database passed every check. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -112,7 +112,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 ## Status
 
 Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Commit eea1c53 adds to the ECO's configuration a planted fault in the patched copy, which the bench catches, and the release run there ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`. At d5147b1 the release run of release 1.2's configuration on route-9's database, with its views now in `views/1.2`, also ended `SIGNOFF PASS gusset_llr: 31 passed`, and a fresh clone of d5147b1 with an empty HOME ran `.ci/run` in 13.9 minutes with every step passing. Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
-Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed; one `make signoff` from a clean checkout at one commit through both configurations has not been run yet.
+Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst).
 
 Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
 
