@@ -291,7 +291,7 @@ Configuration transfer
 
 Registers 0x01 to 0x07 form the configuration. The ring node sends all of them to the core together as held data under a four-phase request and acknowledge. A transfer starts when a configuration register has been written since the last transfer began (even with an unchanged value), or when the core asks for a configuration after its reset. ``STATUS[0]`` is high from a configuration write until a transfer that includes it has been loaded by the core. A burst takes the configuration in force at its ``rx_start`` and keeps it to its end.
 
-A reset of either side returns the handshake to idle. A write that has not been loaded when the core is reset is loaded after the reset, with the rest of the configuration. A transfer in flight at a ring reset is dropped.
+A reset of either side returns the handshake to idle. A write that has not been loaded when the core is reset is loaded after the reset, with the rest of the configuration. A transfer in flight at a ring reset is dropped. The core keeps asking until it has loaded a configuration, so when its reset ends while the ring node is still in reset, the transfer starts once the ring reset ends and carries the ring side's reset values. Until then the core is not ready and ``desc_ready`` stays low.
 
 Descriptors
 -----------
