@@ -240,3 +240,80 @@ The stage took 16.0 minutes at 12 threads from the start database to the final d
 So release 1.2's database and release 1.3's are rebuilt from committed files alone and pass
 both configurations, the skew goal aside.
 
+Another mutant draw on the patched bench
+----------------------------------------
+
+The sign-off draw catches 26 of 30 and 18 of 20 on the patched copy. A second draw,
+``signoff run signoff/gusset_llr_clip.toml --only design,mutants --seed 3``, caught only 24 of 30
+(the bar is 26) and 15 of 20, with eleven survivors. The bench gained two tests for them, written
+from the interface document without reading the RTL, in ``eco/llr_clipped.patch`` (ecab057):
+
+- The ``descriptors`` and ``contention`` cases write two ONUs that they never use (one word
+  valid, one with the valid bit clear and other bits set) and read the two seeds back to back,
+  alternating, while the traffic plays, then once more after it (6 and 12 reads in the two
+  cases). The mutant whose seed command latches the response on the wrong condition returns
+  zero instead of the stored word and is caught.
+- The ``config_reset`` run ends with a core reset that is released while the ring node stays in
+  reset for over 400 core cycles. The bench holds ``desc_ready`` low for that time, offers eight
+  descriptors and sends three ``rx_start`` pulses, then writes the configuration again after the
+  ring reset, reads ``RX_IGNORED`` at 3 and sweeps all 256 addresses with it at 3. The mutant of
+  the configuration crossing's load logic raises ``desc_ready`` 259 cycles after the reset and is
+  caught. doc/interface.rst now states this case in its section on the configuration transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (a42f546)
+     - After (ecab057)
+   * - Sign-off draw, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Sign-off draw, control logic
+     - 18 of 20
+     - 18 of 20
+   * - Seed 3, all modules (bar 26)
+     - 24 of 30
+     - 25 of 30
+   * - Seed 3, control logic (bar 14)
+     - 15 of 20
+     - 16 of 20
+   * - Simulated time of all bench runs
+     - 220 us
+     - 231 us
+
+Nine survivors of the seed 3 draw remain. For each, every output change and every ring read
+response of the mutant was logged and compared with the design's in the bench's runs and in
+extra stimulus that was not kept, and none differed:
+
+- the read decode of ``RX_IGNORED`` at 0x24 moved to 0x2C: reads of 0x24, 0x2C and their aliases
+  with the count at 2 and 3, and 400 random reads of 0x20 to 0x2F, all matched. The cause was not
+  found;
+- the coefficient store's enable held on during the seed invalidation, the histogram clock gate's
+  test enable stuck at 1, and the histogram enable held on during the sweep: each only adds
+  clock or macro activity that no output sees (power only);
+- the lane 5 histogram macro's read flag stuck at 1: the macro model's output changes only on a
+  read, so the extra captures take the same data;
+- the estimator's clear-done flag early after a reset: the histogram clear (about 69 cycles)
+  always ends before the 256-cycle seed invalidation, and ``desc_ready`` waits for both;
+- the trainer's flush stuck at 0, and two estimator terms (the sweep-active term and the
+  means-ready condition for previous bit 1): no difference with 80-cycle burst spacing, short
+  payloads with write-back, one ONU back to back, write-back off and adaptation switched.
+
+So the seed 3 draw still misses its bar for all modules by one mutant. These survivors are in
+release 1.2's logic, which the ECO does not change; none is in the new logic.
+
+The full ``signoff run signoff/gusset_llr_clip.toml -j 12`` at ecab057 on route-10's ECO database,
+with the new bench, took 15 minutes and ended::
+
+    PASS  bench        16 of 16 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 179 s
+    PASS  gatesim      24 of 24 items passed, 424 s
+    PASS  mutants      2 of 2 items passed, 502 s
+    PASS  faults       1 of 1 items passed, 61 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels
+
+Coverage went from 98.5% to 98.7% of branches (lines 99.6%), and the power on the workload,
+whose run did not change, stayed at 176.71 mW.
+
