@@ -300,7 +300,10 @@ extra stimulus that was not kept, and none differed:
   means-ready condition for previous bit 1): no difference with 80-cycle burst spacing, short
   payloads with write-back, one ONU back to back, write-back off and adaptation switched.
 
-So the seed 3 draw still misses its bar for all modules by one mutant. These survivors are in
+The seed reads catch the response mutant in 3 of the 6 reads of ``descriptors`` and in the reads
+of ``contention``: whether a read meets the wrong capture depends on ring timing, so a change of
+the ring's timing in the bench could lose some of them. So the seed 3 draw still misses its bar
+for all modules by one mutant. These survivors are in
 release 1.2's logic, which the ECO does not change; none is in the new logic.
 
 The full ``signoff run signoff/gusset_llr_clip.toml -j 12`` at ecab057 on route-10's ECO database,
