@@ -300,8 +300,8 @@ extra stimulus that was not kept, and none differed:
   means-ready condition for previous bit 1): no difference with 80-cycle burst spacing, short
   payloads with write-back, one ONU back to back, write-back off and adaptation switched.
 
-The seed reads catch the response mutant in 3 of the 6 reads of ``descriptors`` and in the reads
-of ``contention``: whether a read meets the wrong capture depends on ring timing, so a change of
+The seed reads catch the response mutant in 3 of the 6 reads of ``descriptors``, and
+``contention`` adds 12 more reads (how many of them catch it was not counted): whether a read meets the wrong capture depends on ring timing, so a change of
 the ring's timing in the bench could lose some of them. So the seed 3 draw still misses its bar
 for all modules by one mutant. These survivors are in
 release 1.2's logic, which the ECO does not change; none is in the new logic.
