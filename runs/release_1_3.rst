@@ -245,50 +245,59 @@ Another mutant draw on the patched bench
 
 The sign-off draw catches 26 of 30 and 18 of 20 on the patched copy. A second draw,
 ``signoff run signoff/gusset_llr_clip.toml --only design,mutants --seed 3``, caught only 24 of 30
-(the bar is 26) and 15 of 20, with eleven survivors. The bench gained two tests for them, written
-from the interface document without reading the RTL, in ``eco/llr_clipped.patch`` (ecab057):
+(the bar is 26) and 15 of 20, with eleven survivors. The bench gained three tests for them,
+written from the interface document without reading the RTL, in ``eco/llr_clipped.patch``:
 
 - The ``descriptors`` and ``contention`` cases write two ONUs that they never use (one word
   valid, one with the valid bit clear and other bits set) and read the two seeds back to back,
   alternating, while the traffic plays, then once more after it (6 and 12 reads in the two
   cases). The mutant whose seed command latches the response on the wrong condition returns
-  zero instead of the stored word and is caught.
+  zero instead of the stored word and is caught (ecab057).
 - The ``config_reset`` run ends with a core reset that is released while the ring node stays in
-  reset for over 400 core cycles. The bench holds ``desc_ready`` low for that time, offers eight
-  descriptors and sends three ``rx_start`` pulses, then writes the configuration again after the
-  ring reset, reads ``RX_IGNORED`` at 3 and sweeps all 256 addresses with it at 3. The mutant of
+  reset. The bench holds ``desc_ready`` low for that time, offers eight descriptors and sends
+  ``rx_start`` pulses, then writes the configuration again after the ring reset. The mutant of
   the configuration crossing's load logic raises ``desc_ready`` 259 cycles after the reset and is
-  caught. doc/interface.rst now states this case in its section on the configuration transfer.
+  caught (ecab057). doc/interface.rst now states this case in its section on the configuration
+  transfer.
+- In the same window the bench now sends 437 ``rx_start`` pulses, each with a low cycle on both
+  sides, and reads ``RX_IGNORED`` at exactly 437 (0x1B5) and in a sweep of all 256 addresses
+  (4abea03). The survivor in the read decode of 0x24 had stood because its mutated comparison
+  serves only bit 7 of the read multiplexer (seen in the mutated netlist that sign-off writes,
+  ``mutants/mutated.v``), and no run had read a counter of 128 or more. With the fault, bit 7 is
+  lost at 0x24 and shows at 0x2C, and the sweep catches both.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Before (a42f546)
-     - After (ecab057)
-   * - Sign-off draw, all modules
+     - a42f546
+     - ecab057
+     - 4abea03
+   * - Sign-off draw, all modules (bar 26)
      - 26 of 30
      - 26 of 30
-   * - Sign-off draw, control logic
+     - 26 of 30
+   * - Sign-off draw, control logic (bar 14)
+     - 18 of 20
      - 18 of 20
      - 18 of 20
    * - Seed 3, all modules (bar 26)
      - 24 of 30
      - 25 of 30
+     - 26 of 30
    * - Seed 3, control logic (bar 14)
      - 15 of 20
+     - 16 of 20
      - 16 of 20
    * - Simulated time of all bench runs
      - 220 us
      - 231 us
+     - 232 us
 
-Nine survivors of the seed 3 draw remain. For each, every output change and every ring read
+Eight survivors of the seed 3 draw remain. For each, every output change and every ring read
 response of the mutant was logged and compared with the design's in the bench's runs and in
 extra stimulus that was not kept, and none differed:
 
-- the read decode of ``RX_IGNORED`` at 0x24 moved to 0x2C: reads of 0x24, 0x2C and their aliases
-  with the count at 2 and 3, and 400 random reads of 0x20 to 0x2F, all matched. The cause was not
-  found;
 - the coefficient store's enable held on during the seed invalidation, the histogram clock gate's
   test enable stuck at 1, and the histogram enable held on during the sweep: each only adds
   clock or macro activity that no output sees (power only);
@@ -300,11 +309,14 @@ extra stimulus that was not kept, and none differed:
   means-ready condition for previous bit 1): no difference with 80-cycle burst spacing, short
   payloads with write-back, one ONU back to back, write-back off and adaptation switched.
 
-The seed reads catch the response mutant in 3 of the 6 reads of ``descriptors``, and
-``contention`` adds 12 more reads (how many of them catch it was not counted): whether a read meets the wrong capture depends on ring timing, so a change of
-the ring's timing in the bench could lose some of them. So the seed 3 draw still misses its bar
-for all modules by one mutant. These survivors are in
-release 1.2's logic, which the ECO does not change; none is in the new logic.
+These survivors are in release 1.2's logic, which the ECO does not change; none is in the new
+logic. Weaknesses that remain: the seed reads catch the response mutant in 3 of the 6 reads of
+``descriptors``, and ``contention`` adds 12 more reads (how many of them catch it was not
+counted), so a change of the bench's ring timing could lose some catches. Only ``RX_IGNORED`` is
+read with bits 7 and 8 set. No run reads bit 7 or above of the other counters (0x21 to 0x23,
+0x25 to 0x28), and bits 1, 3, 6 and 9 to 15 of ``RX_IGNORED`` stay zero in that read, so a
+similar decode fault on another bit or counter could survive. ``rx_start`` held high for
+several cycles in a row is not tested.
 
 The full ``signoff run signoff/gusset_llr_clip.toml -j 12`` at ecab057 on route-10's ECO database,
 with the new bench, took 15 minutes and ended::
@@ -317,6 +329,9 @@ with the new bench, took 15 minutes and ended::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels
 
-Coverage went from 98.5% to 98.7% of branches (lines 99.6%), and the power on the workload,
-whose run did not change, stayed at 176.71 mW.
+At 4abea03, with the third test, the same run ended ``SIGNOFF PASS gusset_llr_clip: 32 passed;
+not applicable: antenna, levels`` again, with bench 16 of 16, gate simulation 24 of 24, mutants
+26 of 30 and 18 of 20, faults and record passing, and the seed 3 draw at 4abea03 passed its bars
+(26 of 30, 16 of 20). Coverage went from 98.5% to 98.7% of branches (lines 99.6%) at ecab057 and
+stayed there, and the power on the workload, whose run did not change, stayed at 176.71 mW.
 

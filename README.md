@@ -20,8 +20,8 @@ Figures come from run clip-4, `make clip` and `make clip-signoff` in the build f
 | `LLR_CLIPPED` wraps at 65536 | proved | proved (abc pdr); the proof fails on a saturating counter | `make clip-proof` |
 | Final netlist against the patched RTL | matches | matches (5 of 30,351 points rest on random runs) | signoff equiv, rtl |
 | BIST and the new runs on the routed netlist | pass | 24 of 24 gate simulations (synthesized and routed netlists) | signoff gatesim |
-| Line and branch coverage | 90% each | 99.6% and 98.7% (98.5% before the bench's two tests of ecab057) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; none survives in the new logic. Another draw (seed 3): 25 of 30 and 16 of 20 (runs/release_1_3.rst) | signoff mutants |
+| Line and branch coverage | 90% each | 99.6% and 98.7% (98.5% before the bench tests of ecab057) | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; none survives in the new logic. Another draw (seed 3): 26 of 30 and 16 of 20 at 4abea03 (runs/release_1_3.rst) | signoff mutants |
 | Setup in every mode at SS, TT and FF | met | +4.6 ps worst | signoff slack |
 | Hold in every mode at SS, TT and FF | met | +2.3 ps worst (FF) | signoff slack |
 | Slew, capacitance and fanout | within limits | no pin over | signoff electrical |
@@ -112,7 +112,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 ## Status
 
 Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Commit eea1c53 adds to the ECO's configuration a planted fault in the patched copy, which the bench catches, and the release run there ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`. At d5147b1 the release run of release 1.2's configuration on route-9's database, with its views now in `views/1.2`, also ended `SIGNOFF PASS gusset_llr: 31 passed`, and a fresh clone of d5147b1 with an empty HOME ran `.ci/run` in 13.9 minutes with every step passing. Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
-Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst). At ecab057 the ECO's bench gained two tests (seed reads during traffic, a core reset released under a ring reset), and `signoff run signoff/gusset_llr_clip.toml` on route-10's ECO database ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`.
+Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst). At ecab057 and 4abea03 the ECO's bench gained three tests (seed reads during traffic, a core reset released under a ring reset, 437 ignored `rx_start` pulses read back at 0x24), and at 4abea03 `signoff run signoff/gusset_llr_clip.toml` on route-10's ECO database ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`.
 
 Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
 
