@@ -3,7 +3,7 @@ Gusset-LLR interface
 
 Gusset-LLR takes 12 six-bit samples per core cycle from the deserializer on its west edge, equalizes them, calibrates each burst and sends 12 six-bit LLRs per cycle to the LDPC decoder on its east edge. The MAC announces each burst with a descriptor on the south edge. Configuration, seed access, status and memory BIST go over a register ring on the north edge. This document gives everything that is seen at the ports and registers. The datapath arithmetic and the unit structure are in the plan.
 
-A cycle means a rising edge of ``clk_core`` unless a ring cycle is named. Every input is sampled and every output changes at the rising edge of its clock.
+A cycle means a rising edge of ``clk_core`` unless a ring cycle is named. Every input is sampled and every output changes at the rising edge of its clock. Edges are counted as a receiver samples them, so an output that is low at edge E is seen low by a register clocked by edge E.
 
 Ports
 -----
@@ -121,7 +121,7 @@ Each reset pin feeds a two-flop synchronizer in its own domain, and every regist
 A core reset alone does the following:
 
 * Every core register returns to its reset value. Held descriptors, bursts in flight, buffered words, held grants, BIST state and the core's status counters are lost.
-* ``desc_ready``, ``llr_valid`` and the other east outputs are low from the third edge on.
+* ``desc_ready`` is low from the third edge on, so no descriptor is accepted there. ``llr_valid`` and the other east outputs are low from the fourth. Releases before 1.4 still show ``desc_ready`` high at the third edge.
 * The ring keeps forwarding and answers reads from ring-domain registers. Ring writes are stored, and configuration writes are sent to the core once it is out of reset (see Configuration transfer).
 * After the reset the block clears all 12 histograms and invalidates all 256 seed words, and loads the whole configuration from the ring node. ``desc_ready`` stays low until both are done, which takes at least 256 cycles.
 * ``rx_start`` in that time is ignored and counted in ``RX_IGNORED``. ``dec_cw_strobe`` is counted as a grant from the first cycle after the reset.
@@ -130,7 +130,7 @@ Power-up is the same case: both resets must be applied once.
 
 A ring reset alone does the following:
 
-* The ring node stops forwarding. ``ring_out_valid`` is low from the third edge on, and ring words that arrive during the reset are dropped.
+* The ring node stops forwarding. ``ring_out_valid`` is low from the fourth edge on, and ring words received from the third edge on are dropped.
 * Every ring register returns to its reset value. The core keeps running on the configuration that it last loaded, and traffic is not disturbed.
 * The first configuration write after the reset sends the whole ring-side configuration, reset values included, to the core. Software must therefore write all configuration registers again after a ring reset.
 * A seed access or BIST start in flight may or may not be carried out, and its result is lost.
@@ -235,7 +235,7 @@ All registers are 16 bits and live in the ring domain, so a read always answers 
      - ``BIST_CMD``
      - W
      - 0
-     - ``[0]`` start, ``[4]`` inject a fault, ``[12:8]`` index of the macro that gets the fault.
+     - ``[0]`` start, ``[4]`` inject a fault, ``[12:8]`` index of the macro that gets the fault. Reads as zero.
    * - 0x20
      - ``STATUS``
      - RO
@@ -296,7 +296,7 @@ A reset of either side returns the handshake to idle. A write that has not been 
 Descriptors
 -----------
 
-The block holds at most one descriptor, and ``desc_ready`` is high whenever it holds none and the core is ready (out of reset, cleared, configured and not in BIST). A held descriptor is dropped and counted in ``DESC_STALE`` when its age reaches ``DESC_WINDOW + 1`` cycles without a burst. The age is counted from the cycle in which it was accepted.
+The block holds at most one descriptor, and ``desc_ready`` is high whenever it holds none and the core is ready (out of reset, cleared, configured and not in BIST). A held descriptor is dropped and counted in ``DESC_STALE`` when its age reaches ``DESC_WINDOW + 1`` cycles without a burst. The age is counted from the cycle in which it was accepted. The ``DESC_WINDOW`` in force in each cycle applies, so a window lowered below the age of the held descriptor drops it at once.
 
 At a burst's ``rx_start``, a held descriptor of age 8 to ``DESC_WINDOW`` cycles belongs to that burst. One of age 0 to 7 is dropped and counted in ``DESC_LATE``, because its seed can't be read in time, and the burst runs without a descriptor. An ``rx_start`` that is ignored (see Bursts) leaves the descriptor held.
 
@@ -320,18 +320,18 @@ An ignored ``rx_start`` leaves a held descriptor in place. Any other ``rx_start`
 
 * With a matched descriptor of length 1 or more, while fewer than four bursts wait for or are being read by the mapper, the burst is processed in full and counted in ``BURSTS``.
 * With a matched descriptor while four bursts are waiting, the burst is dropped whole and counted in ``QUEUE_FULL``. The descriptor is used up, nothing is written back and no LLR leaves the block.
-* Without a matched descriptor, or with a length of zero, the burst is counted in ``NO_DESC``. It runs on the default coefficients and ends after its preamble: nothing is written back, no payload is buffered and no LLR leaves the block.
+* Without a matched descriptor, or with a length of zero, the burst is counted in ``NO_DESC``. A length of zero counts in ``NO_DESC``, also while four bursts wait. It runs on the default coefficients and ends after its preamble: nothing is written back, no payload is buffered and no LLR leaves the block.
 
 For the last two cases, and for a burst cut short by the buffer, ``L'`` above counts the payload cycles that were accepted into the buffer.
 
-A burst is waiting from its ``rx_start`` until the mapper has sent its last LLR word.
+Only bursts counted in ``BURSTS`` wait. A burst is waiting from its ``rx_start`` until the mapper has sent its last LLR word. One cut at its first payload word stops waiting once the bursts before it have left and its calibration is done, and uses no grant.
 
 Coefficient seeds
 -----------------
 
-The coefficient store holds one 64-bit word for each ONU ID. Bit 63 is a valid bit and bits ``9k+8:9k`` hold tap ``k`` as a 9-bit two's complement number, for taps 0 to ``FFE_TAPS - 1`` (0 to 2 in this design, whose ``FFE_TAPS`` is 3). The other bits are stored as written and have no effect. A burst with a matched descriptor starts from the stored taps of its ONU if the word is valid, and otherwise from the default taps (the centre tap is 64, the others 0). A trained write-back word has zeros in the other bits. After its preamble the burst's trained taps are written back to its ONU's word with the valid bit set, when ``TRAIN[9]`` is set. The seed is read after any write-back that is still pending, so a burst always starts from the latest taps of its ONU.
+The coefficient store holds one 64-bit word for each ONU ID. Bit 63 is a valid bit and bits ``9k+8:9k`` hold tap ``k`` as a 9-bit two's complement number, for taps 0 to ``FFE_TAPS - 1`` (0 to 2 in this design, whose ``FFE_TAPS`` is 3). The other bits are stored as written and have no effect. A burst with a matched descriptor starts from the stored taps of its ONU if the word is valid, and otherwise from the default taps (the centre tap is 64, the others 0). A trained write-back word has zeros in the other bits. After its preamble the burst's trained taps are written back to its ONU's word with the valid bit set, when ``TRAIN[9]`` is set. The seed is read after any write-back that is still pending, so a burst always starts from the latest taps of its ONU. The invalidation after a core reset or a BIST run writes every word to zero.
 
-Software reads and writes seed words with ``SEED_ONU``, ``SEED_DATA0`` to ``SEED_DATA3`` and ``SEED_CMD``. Writing ``SEED_CMD[0]`` or ``[1]`` posts one access and sets busy, and with both bits set it posts a write. The core carries it out and returns, and busy falls while done rises. Done rises only once two status snapshots have arrived after the core's answer, so ``STATUS`` already shows the outcome when software sees done. A write of ``SEED_CMD`` with neither bit, or of ``BIST_CMD`` without bit 0, posts nothing, and an inject index of 17 or more injects no fault. A read loads ``SEED_DATA0`` to ``SEED_DATA3`` with the stored word when done rises. A write to ``SEED_CMD`` or ``BIST_CMD`` while busy is ignored. The access takes ``SEED_ONU`` and ``SEED_DATA0`` to ``SEED_DATA3`` as they were when ``SEED_CMD`` was written, so writing them while busy prepares the next access and does not change the one in flight.
+Software reads and writes seed words with ``SEED_ONU``, ``SEED_DATA0`` to ``SEED_DATA3`` and ``SEED_CMD``. Writing ``SEED_CMD[0]`` or ``[1]`` posts one access and sets busy, and with both bits set it posts a write. The core carries it out and returns, and busy falls while done rises. Done rises only once two status snapshots have arrived after the core's answer, so ``STATUS`` already shows the outcome when software sees done. A write of ``SEED_CMD`` with neither bit, or of ``BIST_CMD`` without bit 0, posts nothing, and an inject index of 17 or more injects no fault. A read loads ``SEED_DATA0`` to ``SEED_DATA3`` with the stored word when done rises. Busy and done belong to one command channel that BIST starts share. A BIST start sets busy until the core has taken or refused it, and then raises done. Posting an access or a start clears done. A write of ``SEED_CMD`` or ``BIST_CMD`` while busy is ignored and leaves ``STATUS[5]`` unchanged, and a start written during a run is refused. The access takes ``SEED_ONU`` and ``SEED_DATA0`` to ``SEED_DATA3`` as they were when ``SEED_CMD`` was written, so writing them while busy prepares the next access and does not change the one in flight.
 
 A seed write and the trainer's write-back can meet on one ONU. The rules give the ring's value the last word:
 
@@ -343,25 +343,25 @@ A seed write and the trainer's write-back can meet on one ONU. The rules give th
    * - Ring write while no descriptor for k is held and no burst of k is waiting for its write-back
      - Written at once, done rises.
    * - Ring write while a descriptor for k is held
-     - Held until the descriptor's burst has written back, or until the descriptor is dropped. Then written, and done rises. The burst starts from the old seed and the ring's value stays.
+     - Held until the descriptor's burst has written back, or, for a burst that writes nothing back (``TRAIN[9]`` clear, dropped whole or of length zero), until its ``rx_start``, or until the descriptor is dropped. Then written, and done rises. The burst starts from the old seed and the ring's value stays.
    * - Ring write between the ``rx_start`` of a burst of k and its write-back
      - Held until the write-back, then written. The ring's value stays.
    * - Ring read at any time
      - Returns the word stored at that moment.
    * - Ring access during a core reset, its post-reset clear or BIST
-     - Carried out after the clear, so a write is never lost to the invalidation.
+     - Carried out after the clear, so a write is not lost to the invalidation. The exception is an access whose done rises in the three ring cycles after the reset in which the ring still shows the last snapshot. Such a write was carried out before the reset and is lost to the invalidation.
 
 BIST
 ----
 
-Writing ``BIST_CMD[0]`` posts a start. The core accepts it only when it is idle: core ready, no descriptor held and no burst in flight. A burst is in flight from its ``rx_start`` until its histograms are clear, its taps are written back and its last LLR has left. Otherwise it is refused, ``STATUS[5]`` is set and nothing else changes. An accepted start runs March C- over all 17 macros at the core clock (about 2,600 cycles), then clears the histograms and invalidates all seeds as after a core reset. During the run and the clear ``desc_ready`` and ``llr_valid`` are low, ``rx_start`` is ignored and counted in ``RX_IGNORED``, and ring seed accesses wait.
+Writing ``BIST_CMD[0]`` posts a start. The core accepts it only when it is idle: core ready, no descriptor held and no burst in flight. A burst is in flight from its ``rx_start`` until its histograms are clear, its taps are written back and its last LLR has left. Otherwise it is refused, ``STATUS[5]`` is set and nothing else changes. A BIST start and an ``rx_start`` that reach the core together may be taken in either order. Either the start is refused, or it runs and the ``rx_start`` is ignored and counted in ``RX_IGNORED``. A descriptor that is offered when the start arrives refuses the start. An accepted start runs March C- over all 17 macros at the core clock (about 2,600 cycles), then clears the histograms and invalidates all seeds as after a core reset. During the run and the clear ``desc_ready`` and ``llr_valid`` are low, ``rx_start`` is ignored and counted in ``RX_IGNORED``, and ring seed accesses posted once busy is clear wait.
 
-The result is ``STATUS[3]`` done, ``STATUS[4]`` pass and ``STATUS[12:8]``, the index of the first macro that failed: 0 is the coefficient store, 1 to 12 are the histograms of lanes 0 to 11, and 13 to 16 are symbol buffer banks 0 to 3. When several fail in the same cycle, the lowest index is reported. With ``BIST_CMD[4]`` set, the collar of the macro named in ``BIST_CMD[12:8]`` inverts bit 0 of every word that it writes during that run, so that macro must fail. This tests the comparators and the reporting path.
+``STATUS[2]`` is high from the accepted start to the end of the march. ``STATUS[3]`` and ``[4]`` are set there, before the clear, and ``STATUS[1]`` returns when the clear is done. The result is ``STATUS[3]`` done, ``STATUS[4]`` pass and ``STATUS[12:8]``, the index of the first macro that failed: 0 is the coefficient store, 1 to 12 are the histograms of lanes 0 to 11, and 13 to 16 are symbol buffer banks 0 to 3. When several fail in the same cycle, the lowest index is reported. With ``BIST_CMD[4]`` set, the collar of the macro named in ``BIST_CMD[12:8]`` inverts bit 0 of every word that it writes during that run, so that macro must fail. This tests the comparators and the reporting path.
 
 Codewords and grants
 --------------------
 
-The payload of a burst is cut into codewords of ``CW_LEN`` cycles from its first payload cycle. The last codeword may be shorter. Every cycle with ``dec_cw_strobe`` high adds one grant, and up to 15 grants are held; further strobes are lost. A strobe seen while 15 are held and a codeword starts leaves 15 held. The mapper sends the first word of a codeword only while a grant is held and uses it up with that word. Bursts leave in the order of their ``rx_start``, and the words of a burst in the order received. Inside a codeword the block sends one word per cycle once the burst's calibration is ready, without gaps.
+The payload of a burst is cut into codewords of ``CW_LEN`` cycles from its first payload cycle. The last codeword may be shorter. Every cycle with ``dec_cw_strobe`` high adds one grant, and up to 15 grants are held; further strobes are lost. A strobe in the cycle in which ``llr_valid`` and ``llr_first_cw`` are high, with 15 grants held, leaves 15 held. A strobe one cycle earlier is lost. The mapper sends the first word of a codeword only while a grant is held and uses it up with that word. Bursts leave in the order of their ``rx_start``, and the words of a burst in the order received. Inside a codeword the block sends one word per cycle once the burst's calibration is ready, without gaps.
 
 The block stores up to 256 payload words. A payload word that finds the store full is dropped with the rest of its burst, and the burst is counted in ``OVERFLOW``. Its LLRs up to that word are still sent, so its last codeword is short.
 
