@@ -130,7 +130,7 @@ route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 eco: $(STAMPS)/eco.done
 
-.PHONY: synth floorplan gplace place ci-place early ir-floorplan timing-place check-floorplan exceptions-report FORCE
+.PHONY: synth floorplan gplace place ci-place early ir-floorplan timing-place check-floorplan exceptions-report select-slack FORCE
 FORCE:
 
 synth: $(STAMPS)/synth.done
@@ -173,6 +173,19 @@ timing-place: $(STAMPS)/place.done
 	    flow/report_timing.tcl > /dev/null || exit 1; \
 	  grep -E "^worst slack|^tns" $(FLOW_BUILD)/reports/timing_$$mode.log | sed "s/^/$$mode: /"; \
 	done
+
+# Paths from the BIST select register in mode mbist at SS, TT and FF, on a final database and its
+# extraction (release 1.4's unless SELECT_RESULTS names another)
+SELECT_RESULTS ?= $(FLOW_BUILD)/results/asap7/gusset_llr/ready
+select-slack:
+	mkdir -p $(SELECT_RESULTS)/select
+	for corner in WC TC BC; do \
+	  libs="$$($(ORFS) print-$${corner}_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')"; \
+	  GUSSET_ROOT=$(CURDIR) GUSSET_LIBS="$$libs" GUSSET_ODB=$(SELECT_RESULTS)/6_final.odb GUSSET_SPEF=$(SELECT_RESULTS)/6_final.spef \
+	    GUSSET_CORNER=$$corner GUSSET_OUT=$(SELECT_RESULTS)/select/$$corner.tsv \
+	    openroad -threads $(NUM_CORES) -exit -no_init -log $(SELECT_RESULTS)/select/$$corner.log flow/report_select.tcl > /dev/null || exit 1; \
+	done
+	cat $(SELECT_RESULTS)/select/WC.tsv; tail -n +2 -q $(SELECT_RESULTS)/select/TC.tsv $(SELECT_RESULTS)/select/BC.tsv
 
 # Endpoints under each timing exception, by mode, on the final database
 exceptions-report: $(STAMPS)/eco.done
@@ -318,6 +331,95 @@ clip-bench: $(CLIP_STAMPS)/source.done
 	signoff run signoff/gusset_llr_clip.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/clip_bench
 
 # ---------------------------------------------------------------------------
+# Release 1.4: desc_ready held low at the edge at which a core reset takes effect, an ECO on
+# release 1.3's final database
+# ---------------------------------------------------------------------------
+
+# The patch applies to the copy that release 1.3's patch made
+READY = build/ready
+READY_SOURCE = $(READY)/src
+READY_PATCH = eco/desc_ready_reset.patch
+READY_STAMPS = $(READY)/stamps
+READY_RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/ready
+READY_REPORTS = $(FLOW_BUILD)/reports/asap7/gusset_llr/ready
+READY_FINAL = $(READY_RESULTS)/6_final.odb
+
+$(READY_STAMPS)/source.sum: $(CLIP_PATCH) $(READY_PATCH) flow/clip_source.py \
+  $(shell find $(CLIP_COPIED) -type f 2>/dev/null | sort) FORCE
+	@mkdir -p $(READY_STAMPS)
+	@{ echo "$(ORFS_SETTINGS)"; cat $(filter-out FORCE,$^) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+$(READY_STAMPS)/source.done: $(READY_STAMPS)/source.sum $(CLIP_STAMPS)/source.done
+	rm -rf $(READY_SOURCE)
+	cp -r $(CLIP_SOURCE) $(READY_SOURCE)
+	patch -p1 --no-backup-if-mismatch -d $(READY_SOURCE) < $(READY_PATCH)
+	python3 flow/clip_source.py $(READY_SOURCE) --out $(READY)/design.json
+	touch $@
+
+# The patched RTL synthesized as the design's own synthesis does it: the reference of equiv
+$(READY_STAMPS)/synth.done: $(READY_STAMPS)/source.done
+	$(MAKE) --no-print-directory $(READY)/flow/stamps/yosys.done FLOW_BUILD=$(READY)/flow \
+	  RTL="$$(python3 flow/rtl_files.py --root $(READY_SOURCE) files)"
+	touch $@
+
+# The ECO stage (flow/eco_ready.tcl) writes 6_1_fill.odb of the flow variant ready, whose final
+# report and GDS are then made by the stock steps. Its record is $(READY_REPORTS)/6_ready.txt.
+ORFS_READY = $(ORFS_LATE) FLOW_VARIANT=ready
+$(STAMPS)/ready.sum: flow/eco_ready.tcl flow/route.mk flow/final_rc.tcl FORCE
+	$(content_sum)
+$(STAMPS)/ready.done: $(STAMPS)/ready.sum $(STAMPS)/clip.done $(READY_STAMPS)/synth.done
+	mkdir -p $(READY_RESULTS) $(READY_REPORTS)
+	cp $(CLIP_RESULTS)/6_final.sdc $(READY_RESULTS)/6_1_fill.sdc
+	cp $(CLIP_RESULTS)/6_final.sdc $(READY_RESULTS)/6_final.sdc
+	$(ORFS_READY) GUSSET_START=$(abspath $(CLIP_RESULTS)) GUSSET_START_CHAINS=$(abspath $(CLIP_REPORTS)/scan_chains.txt) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_ready.tcl RUN_LOG_NAME_STEM=6_0_ready run
+	$(ORFS_READY) do-6_report do-gds
+	touch $@
+
+.PHONY: ready-source ready ready-bench ready-handoff ready-handoff-readback ready-scan-shift \
+  ready-layout-checks ready-reset-xcheck ready-signoff
+ready-source: $(READY_STAMPS)/source.done
+ready: $(STAMPS)/ready.done
+
+# Scripts of the project on the ECO's database
+READY_HANDOFF = $(READY)/handoff
+ready-handoff: $(STAMPS)/ready.done
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(READY_RESULTS) $(READY_HANDOFF)
+
+ready-handoff-readback:
+	python3 scripts/check_pin_order.py --lef $(READY_HANDOFF)/gusset_llr.lef --doc doc/integration.rst
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) READBACK_BOUND_PS=$(READBACK_BOUND_PS) \
+	  scripts/handoff.sh --readback $(READY_RESULTS) $(READY_HANDOFF)
+
+ready-scan-shift: $(STAMPS)/ready.done
+	python3 scripts/scan_shift.py --odb $(READY_FINAL) --chains $(READY_REPORTS)/scan_chains.txt --out $(READY)/scan_shift \
+	  --threads $(NUM_CORES)
+
+ready-layout-checks: $(STAMPS)/ready.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(READY_FINAL) --spef $(READY_RESULTS)/6_final.spef \
+	  --signoff-report $(SIGNOFF_OUT)/gusset_llr_ready/report.json --threads $(NUM_CORES) \
+	  --report $(READY)/check_layout.txt
+
+ready-reset-xcheck: $(READY_STAMPS)/source.done
+	GUSSET_DESIGN=$(READY)/design.json GUSSET_DESIGN_LABEL=ready bash scripts/reset_xcheck.sh
+
+# Sign-off of the ECO and the project's scripts on its database
+ready-signoff: $(STAMPS)/ready.done
+	$(MAKE) --no-print-directory ready-handoff
+	signoff run signoff/gusset_llr_ready.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr_ready; status=$$?; \
+	  $(MAKE) --no-print-directory ready-scan-shift; scan=$$?; \
+	  $(MAKE) --no-print-directory ready-layout-checks; layout=$$?; \
+	  $(MAKE) --no-print-directory ready-reset-xcheck; xcheck=$$?; \
+	  $(MAKE) --no-print-directory ready-handoff-readback; readback=$$?; \
+	  echo "ECO: signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
+	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
+
+# The ECO's model tests and bench on the patched copy (CI)
+ready-bench: $(READY_STAMPS)/source.done
+	cd $(READY_SOURCE) && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
+	signoff run signoff/gusset_llr_ready.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/ready_bench
+
+# ---------------------------------------------------------------------------
 # Other targets
 # ---------------------------------------------------------------------------
 
@@ -354,17 +456,17 @@ ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-model > $(SIGNOFF_OUT)-model.log 2>&1 & model=$$!; \
 	  $(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
-	  $(MAKE) --no-print-directory clip-bench clip-proof > $(SIGNOFF_OUT)-clip.log 2>&1 & clip=$$!; \
+	  $(MAKE) --no-print-directory clip-bench clip-proof ready-bench > $(SIGNOFF_OUT)-clip.log 2>&1 & clip=$$!; \
 	  $(MAKE) --no-print-directory gplace NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
 	  wait $$model; model_status=$$?; wait $$function; checks=$$?; wait $$clip; clip_status=$$?; \
 	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log $(SIGNOFF_OUT)-clip.log; \
 	  test $$flow -eq 0 -a $$model_status -eq 0 -a $$checks -eq 0 -a $$clip_status -eq 0
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-place early NUM_CORES=$(CI_FLOW_CORES)
 
-# Layout picture of the released design, the ECO's database, for the README (runs/layout_route.png
+# Layout picture of the latest release, release 1.4's database, for the README (runs/layout_route.png
 # is made by this)
-layout-picture: $(STAMPS)/clip.done
-	GUSSET_ODB=$(CLIP_FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
+layout-picture: $(STAMPS)/ready.done
+	GUSSET_ODB=$(READY_FINAL) GUSSET_PNG=runs/layout_route.png openroad -python -exit scripts/layout_picture.py
 
 # ---------------------------------------------------------------------------
 # Sign-off: the flow to GDS, the signoff command, and the project's own scripts
@@ -397,7 +499,7 @@ clock-levels: $(STAMPS)/eco.done
 	  --label final --pick 3 --against $(RESULTS)/4_cts.odb --against-clock-rc M5 --against-label "tree step" \
 	  --threads $(NUM_CORES) --json $(FLOW_BUILD)/reports/clock_levels.json --report $(FLOW_BUILD)/reports/clock_levels.txt
 
-# Release 1.2's flow and sign-off, then the ECO and its sign-off
+# Release 1.2's flow and sign-off, then the ECOs of releases 1.3 and 1.4 and their sign-off
 signoff: $(STAMPS)/eco.done
 	$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr; status=$$?; \
@@ -406,8 +508,9 @@ signoff: $(STAMPS)/eco.done
 	  $(MAKE) --no-print-directory reset-xcheck; xcheck=$$?; \
 	  $(MAKE) --no-print-directory handoff-readback; readback=$$?; \
 	  $(MAKE) --no-print-directory clip-signoff; clip=$$?; \
-	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback, ECO $$clip"; \
-	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0 -a $$clip -eq 0
+	  $(MAKE) --no-print-directory ready-signoff; ready=$$?; \
+	  echo "signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback, release 1.3 $$clip, release 1.4 $$ready"; \
+	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0 -a $$clip -eq 0 -a $$ready -eq 0
 
 # Hand-off views for the receiver integrator: GDS, LEF, Liberty per corner, netlist, SPEF and
 # the SDC of each mode

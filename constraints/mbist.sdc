@@ -7,12 +7,9 @@ source [file join $constraints common.sdc]
 
 # BIST mode: scan shift is off
 set_case_analysis 0 [get_ports scan_en]
-set bist_select [gusset_registers *u_mbist_ctrl*bist_sel*]
-# BIST mode: the BIST select register holds 1, so the collars drive every SRAM
-foreach pin [get_pins -of_objects $bist_select -filter "direction == output"] {
-    # The flop keeps only QN after the scan swap (DFFHQN before it), which carries the inverse
-    set_case_analysis [expr {[get_property $pin lib_pin_name] ne "QN"}] $pin
-}
+# The BIST select is left free. It rises at the start of a run and falls at its end, and in the
+# cycle after each switch every collar passes its new source to its SRAM, so the select's own
+# paths, the March traffic and the functional traffic through the collars are all timed here.
 
 # Port budgets (interface budgets of the specification)
 set rx_input 385

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist. Rows 31 to 41 come from a review of the tree trim and the scan order by leaf, made apart from their writing, from the plan, the scripts, the constraints, the limits and run route-7's record, with OpenSTA and odb queries on a tree database of the same scripts (the third design's, on the extracted clock RC) and a scan shift simulation of it. Rows 42 to 53 come from a review of the plan's section on the LLR_CLIPPED ECO of release 1.3, made apart from its writing, from that section, the interface, the RTL patch, ``eco/clip_logic.sv``, ``flow/eco_clip.tcl``, the constraints and the sign-off configurations, with OpenSTA and odb queries on route-8's database and an Icarus simulation of ``clip_logic`` wired as the script wires it.
+Each row is a fault found in the plan, worked through as a concrete case, with its severity, the fix that the specification now carries (or the reason for none) and the bench run or flow run that covers it. Bench runs are named by their plusargs. Rows 1 to 14 come from the review of the plan before design work, rows 15 to 19 from a second review of the plan, row 20 from the first placement runs, and rows 21 to 30 from a review of the clock plan of release 1.1, made apart from its writing, from the plan, the interface and integration notes, the constraints and the limits, with OpenSTA on the kit's Liberty and on the synthesized netlist. Rows 31 to 41 come from a review of the tree trim and the scan order by leaf, made apart from their writing, from the plan, the scripts, the constraints, the limits and run route-7's record, with OpenSTA and odb queries on a tree database of the same scripts (the third design's, on the extracted clock RC) and a scan shift simulation of it. Rows 42 to 53 come from a review of the plan's section on the LLR_CLIPPED ECO of release 1.3, made apart from its writing, from that section, the interface, the RTL patch, ``eco/clip_logic.sv``, ``flow/eco_clip.tcl``, the constraints and the sign-off configurations, with OpenSTA and odb queries on route-8's database and an Icarus simulation of ``clip_logic`` wired as the script wires it. Rows 54 and 55 are faults of release 1.3 that were found by working cases through the interface document and the mode constraints, and are fixed in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,13 @@ Each row is a fault found in the plan, worked through as a concrete case, with i
      - none
      - The ECO changes no port, pin, pin order or outline, and no start cell moves. Filler cells, decaps among them, are the only cells that go, and they are excepted. The new flops take the patched synthesis's register names.
      - Sign-off ``frozen``, ``equiv`` and ``rtl``
+   * - 54
+     - A core reset with ``rst_core_n`` sampled low at edges e1, e2 and e3, the core ready and idle, and ``desc_valid`` high at e3 only. ``desc_ready`` is still high at e3, because its two registers are cleared only at that edge, so the handshake completes and the descriptor is lost to the reset without being counted. The MAC does not offer it again.
+     - high
+     - ``desc_ready`` is also gated with the synchronized reset, which is high from the cycle before e3, so it is low at e3 (release 1.4). In the layout the gate takes the reset from the branch of its buffer tree nearest to the port buffer.
+     - ``test=core_reset`` (a one-cycle ``desc_valid`` at e1, e2 and e3); the sign-off fault that removes the gate
+   * - 55
+     - Mode ``mbist`` held the BIST select at 1 by case analysis, which removes every path that the select launches, and ``func`` held it at 0. The select rises one cycle before the first March write and drives about 1,330 collar mux selects, so a late select at one macro writes the idle functional inputs, and a good macro fails its first read. No sign-off mode timed that path at the core clock.
+     - medium
+     - ``mbist`` leaves the select free, so its own paths, the March traffic and the functional traffic through the collars are timed at the core clock. ``func`` keeps it at 0, which it holds in functional use.
+     - Sign-off ``slack`` in mode ``mbist``; the select's slack per corner in the record of release 1.4

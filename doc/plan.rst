@@ -210,7 +210,7 @@ ASAP7 scan flops have no asynchronous reset, so every register has a synchronous
      - none on ``scan_en``, which is timed as an input so shift and capture paths are both timed
    * - ``mbist``
      - as ``func``
-     - ``scan_en`` 0, BIST select 1
+     - ``scan_en`` 0, and none on the BIST select, so the select's switch, the March traffic and the functional traffic through the collars are all timed
 
 Floorplan
 ---------
@@ -411,3 +411,12 @@ Each register family hangs on the fewest leaf buffers of its own root clock near
 Setup and hold are repaired with the start cells marked dont-touch and no margin, so only the new paths and the nets that gained loads can change. A margin would pad start paths too. The nets that must be routed again are the new ones and every start net that gained a pin: about 320 new nets, the 108 ``sum_llr`` outputs, the status and ring hop register outputs that the logic reads, the two reset branches, the 16 old D nets, about ten clock leaves, the scan enable nets and the scan hops at the three insertion points, about 520 in all. The new cells also stand in sites that start wires on M2 cross, so every start net with an M1 or M2 wire over a new cell is routed again as well, about 540 more. The router would otherwise have to rip those wires up pass by pass, and run clip-2 stalled at 2,092 violations that way. All these nets lose their wires, the global router routes them incrementally and the detailed router draws them. Each new flop takes the scan enable net of its nearest start flop, with at most six new loads on a net, because one enable net with 32 new loads reached 326 ps of slew against the 320 ps limit (clip-3). The stage stops if the extraction of its result shows negative slack or any slew, capacitance or fanout violation.
 
 In clip-4, the run of release 1.3, the ECO added 350 cells (the 338 of ``clip_logic`` and 12 buffers that repair put on six long nets), moved none and routed 1,051 nets again, 536 of them for start wires over new cells. The router needed six passes to reach no violation.
+
+Release 1.4: desc_ready in a core reset's edge
+----------------------------------------------
+
+Release 1.4 fixes ``desc_ready`` at the edge at which a core reset takes effect. The port was the AND of ``desc_ready_q`` and ``core_ready``, two registers that the synchronous reset clears only at that edge, so a descriptor offered there completed its handshake and was then lost to the reset. The synchronized reset is already high in the cycle before, so the RTL now ANDs its inverse into the port as well, and ``desc_ready`` is low at the third edge that samples ``rst_core_n`` low. ``desc_ready`` is the block's only ready output. The fix is made as an ECO on release 1.3's final database. The RTL and bench changes are the patch ``eco/desc_ready_reset.patch``, which make applies to a copy of release 1.3's patched sources under ``build/ready``, and ``flow/eco_ready.tcl`` makes the change in the database. Releases 1.2 and 1.3 are rebuilt and signed off as before.
+
+In the layout ``desc_ready`` leaves through its port buffer at the south edge, fed over about 110 um from a ``BUFx4`` beside the logic. The ECO puts an inverter and a ``NOR2x2`` in front of the port buffer, so ``desc_ready = NOR2(~ready, rst)``, where ``ready`` is the old port buffer input and ``rst`` is the QN of the reset synchronizer's last flop, which carries the active-high reset. The synchronizer sits under the north edge, and its buffer tree reaches the south edge through several levels, too late for the port's 480 ps output budget: the branch nearest to the port buffer missed it by 88 ps at placement. So the reset gets a branch of its own, a ``BUFx4`` beside the synchronizer on its QN net, whose new net runs to the gate and which repair may buffer. During repair every start cell and start net is marked dont-touch, so only the new nets and cells can change. The new cells are legalized into free sites with every start cell locked, and every net with a new pin or with a wire on M1 or M2 over a new cell is routed again.
+
+The mode constraints change with this release as well. Mode ``mbist`` used to hold the BIST select register at 1 by case analysis, which removed every path that the select launches, so the select's switch into about 1,330 collar mux selects one cycle before the first March write was timed only in ``shift`` at 5 ns. ``mbist`` now leaves the select free, which times the select's own paths together with the March and the functional traffic through the collars. ``make select-slack`` reports the select's worst setup and hold slack in ``mbist`` at SS, TT and FF on a final database.

@@ -63,3 +63,15 @@ own. Its arrival against ``clk_ring`` then reaches the SE pins of all 8,235 core
 a ring-to-core path, which the crossing bound covers. The same pins are timed against
 ``clk_core`` by the core-side input delay at the 5 ns shift period, which sign-off's slack
 check judges, so every scan-enable path keeps a full setup and hold check at its own clock.
+
+Correction, release 1.4
+-----------------------
+
+The sentence above that case analysis removes no path inside a mode does not hold for the BIST
+select register. A constant on a register's output removes every path that the register
+launches, so with 0 in func and 1 in mbist the select's own paths, into about 1,330 collar mux
+selects, were timed in no sign-off mode at the core clock, although the select switches at the
+start and end of every BIST run. From release 1.4 mode mbist leaves the select free, so those
+paths are timed there together with the March and functional traffic through the collars. The
+case analysis on ``scan_en`` stands, since shift timing covers its switch. The select's slack by
+corner is in runs/release_1_4.rst.
