@@ -7,6 +7,8 @@ Figures marked route-8 come from the run of release 1.2's flow on the frozen RTL
 
 Release 1.3 adds the read-only ring register ``LLR_CLIPPED`` at 0x28, the count of payload words sent with at least one clipped LLR (interface document, Ring registers). It is an ECO on release 1.2's routed database: ports, pin order, outline, macro places and every cell of release 1.2 stay where they were, and 350 cells are added. Its views are in ``views/1.3`` and those of release 1.2 in ``views/1.2``. For an integrator the changes are the new register, three longer scan chains (see Test) and the clock and port timing figures of the ECO's database, which the sections below give for both releases.
 
+Release 1.4 holds ``desc_ready`` low at the edge at which a core reset takes effect (interface document, Resets). It is an ECO on release 1.3's routed database that adds three cells in front of the ``desc_ready`` port buffer and beside the reset synchronizer and moves nothing, so its LEF equals release 1.3's. Its views are in ``views/1.4``. The hand-off constraints of mode ``mbist`` no longer hold the BIST select register by case analysis, so a top that times the block flat in that mode sees the select's paths. For an integrator the only other change is in the timing models.
+
 Views
 -----
 

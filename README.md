@@ -128,9 +128,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, and beside both the ECO's model self-checks and bench on the patched copy (`make clip-bench`) and the wrap proof (`make clip-proof`); then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
+It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, and beside the ECOs' model self-checks and benches on their patched copies (`make clip-bench`, `make ready-bench`) and the wrap proof (`make clip-proof`); then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It then runs the ECO (`make clip`: the patched copy, its synthesis, the synthesis of `eco/clip_logic.sv` and `flow/eco_clip.tcl` on the final database) and `make clip-signoff`: the views of release 1.3, `signoff run signoff/gusset_llr_clip.toml`, and the same scripts on the ECO's database (`make clip-proof`, `clip-scan-shift`, `clip-layout-checks`, `clip-reset-xcheck`, `clip-handoff-readback`). It takes hours. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It then runs the ECO (`make clip`: the patched copy, its synthesis, the synthesis of `eco/clip_logic.sv` and `flow/eco_clip.tcl` on the final database) and `make clip-signoff`: the views of release 1.3, `signoff run signoff/gusset_llr_clip.toml`, and the same scripts on the ECO's database (`make clip-proof`, `clip-scan-shift`, `clip-layout-checks`, `clip-reset-xcheck`, `clip-handoff-readback`). Last come release 1.4's ECO (`make ready`: its patched copy, the copy's synthesis and `flow/eco_ready.tcl` on release 1.3's final database) and `make ready-signoff`, with the same scripts (`ready-scan-shift`, `ready-layout-checks`, `ready-reset-xcheck`, `ready-handoff-readback`). It takes hours, and every make in one build folder must be given the same `NUM_CORES`, because the thread count is part of each stage's content stamp. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make select-slack` (the BIST select's worst setup and hold in mode `mbist` at SS, TT and FF on a final database), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, SymbiYosys with ABC and Yices, Verilator, Icarus Verilog, KLayout, GNU patch, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 
@@ -143,10 +143,10 @@ Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with re
 | model/ | bit-accurate reference model, channel model and case generator |
 | tests/ | generated cases (tests/cases) and the model's self-checks |
 | constraints/ | SDC by mode: func, shift, mbist |
-| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, the repair ECO on the routed database, and the LLR_CLIPPED ECO (eco_clip.tcl with its cell list reader and synthesis settings) |
+| flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, the repair ECO on the routed database, the LLR_CLIPPED ECO (eco_clip.tcl with its cell list reader and synthesis settings), the desc_ready ECO (eco_ready.tcl) and the BIST select's timing report |
 | scripts/ | flow-side checks, scan shift simulation, layout checks and hand-off |
-| signoff/ | sign-off configurations of release 1.2 and of the ECO, their shared settings, and the locked limits |
+| signoff/ | sign-off configurations of release 1.2 and of the ECOs of releases 1.3 and 1.4, their shared settings, and the locked limits |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
-| eco/ | release 1.3's ECO: the patch of RTL, bench, model and cases, the added logic as the ECO inserts it, and the wrap proof |
-| views/ | hand-off abstract (LEF) and timing models (Liberty at SS and FF, late and early): views/1.2 from release 1.2's final database (`make handoff`), views/1.3 from the ECO's (`make clip-handoff`); each configuration's sign-off run holds its own equal to the rebuilt ones |
+| eco/ | release 1.3's ECO (the patch of RTL, bench, model and cases, the added logic as the ECO inserts it, and the wrap proof) and release 1.4's patch of RTL and bench, applied on top |
+| views/ | hand-off abstract (LEF) and timing models (Liberty at SS and FF, late and early): views/1.2 from release 1.2's final database (`make handoff`), views/1.3 from release 1.3's ECO (`make clip-handoff`), views/1.4 from release 1.4's (`make ready-handoff`); each configuration's sign-off run holds its own equal to the rebuilt ones |
