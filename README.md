@@ -4,7 +4,39 @@ Gusset-LLR is the upstream burst equalizer and LLR calibrator of a 50G-PON OLT r
 
 ![Routed layout](runs/layout_route.png)
 
-Run clip-4 (release 1.3) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+Run ready-3 (release 1.4) after routing, north up, each cell coloured by its unit (cells that synthesis left unnamed take the unit of the registers around them), the 17 SRAMs outlined in their unit's colour, the clock tree in black. `make layout-picture` draws it.
+
+## Release 1.4
+
+Release 1.4 mends two faults of release 1.3 (doc/design_review.rst, rows 54 and 55). `desc_ready` was still high at the edge at which a core reset takes effect, so a descriptor offered there completed its handshake and was lost to the reset. It is now low at that edge. And mode `mbist` held the BIST select at 1 by case analysis, so the paths that the select launches into about 1,330 collar mux selects were timed at the core clock in no sign-off mode. `mbist` now leaves the select free. The RTL fix is an ECO on release 1.3's final database: the RTL and bench changes are the patch `eco/desc_ready_reset.patch`, which make applies to a copy of release 1.3's patched sources under `build/ready`, and `flow/eco_ready.tcl` adds an inverter and a NOR2 before the `desc_ready` port buffer, with a buffer of its own on the reset synchronizer's output (doc/plan.rst, section Release 1.4). Releases 1.2 and 1.3 keep their sources and scripts, and their configurations sign them off with the corrected `mbist` constraints. Release 1.4 has its own configuration, `signoff/gusset_llr_ready.toml`, with the locked limits, a `[frozen]` table on release 1.3's final database and its own goals. Its views are in `views/1.4`.
+
+Figures come from run ready-3, `make ready` and its sign-off in the build folder of run clip-5, which rebuilt releases 1.2 and 1.3 from this release's sources on a newly installed machine (runs/release_1_4.rst). Its sign-off run ended `30 passed; failed: rebuilt`, because `views/1.4` was copied from its hand-off while the run was going, and `signoff run --only rebuilt` then passed on the committed views. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `desc_ready` at the edge at which a core reset takes effect | low | low in the three trials of `test=core_reset`; release 1.3's RTL fails them, and the planted fault that removes the gate is caught | signoff bench, faults |
+| LLRs per payload cycle, back-to-back bursts | at least 12 | 12 | bench `test=workload` on the patched copy |
+| Preamble-to-first-LLR latency | at most 128 cycles | 119 | bench `test=workload` |
+| Bench runs on the patched RTL | all pass | 16 of 16 items | signoff bench |
+| Final netlist against the patched RTL | matches | matches | signoff equiv, rtl |
+| BIST and the bench runs on the routed netlist | pass | 24 of 24 gate simulations (synthesized and routed netlists) | signoff gatesim |
+| Line and branch coverage | 90% each | 99.6% and 98.7% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| Setup in every mode at SS, TT and FF, the BIST select timed in `mbist` | met | +4.6 ps worst; the select's paths +72.6 ps at SS | signoff slack; `make select-slack` |
+| Hold in every mode at SS, TT and FF | met | +2.3 ps worst (FF); the select's paths +21.3 ps at FF | signoff slack; `make select-slack` |
+| Slew, capacitance and fanout | within limits | no pin over | signoff electrical |
+| Release 1.3's layout kept | ports, pins, pin order, outline, placement | kept; no start cell moved or removed | signoff frozen |
+| Cells added, moved | at most 20, none moved | 3 added, 0 moved | signoff frozen, goals |
+| Nets routed again | at most 200 | 5 | signoff frozen, goals |
+| Static IR drop | at most 2% per rail | 1.59% VDD, 1.01% VSS | signoff ir |
+| Power on the workload | | 176.7 mW (release 1.3: 176.71 mW) | signoff power |
+| DRC and LVS | clean | 0 DRC markers, LVS clean, 0 router violations | signoff drc, lvs, routing |
+| Scan shift through every chain | passes | 16 of 16 chains of the routed netlist | `make ready-scan-shift` |
+| Outputs after reset, four-state Icarus simulation | no unknown control output | none unknown over 1,000 core cycles (patched RTL) | `make ready-reset-xcheck` |
+| SLVT share of cells | at most 35% | 10.6% | `make ready-layout-checks` |
+| Output port drivers | x4, or at most 20 um to the port buffer | all 117 pass; `desc_ready`'s NOR2x2 sits 0.6 um from its port buffer | `make ready-layout-checks` |
+| Clock skew (plan goal 40 ps) | goal | open: clk_core 54.2 ps (insertion 265.5 ps); clk_ring 24.9 ps | `make ready-layout-checks` |
+| Hand-off read-back | within 3 ps | within 0.80 ps | `make ready-handoff-readback` |
 
 ## Release 1.3
 
@@ -90,7 +122,7 @@ Figures come from run route-8 (runs/route_7.rst), the flow of release 1.2: `make
 
 ## Releases
 
-Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, release 1.1 is commit 4e254ce, with run route-6, release 1.2 is commit 6badbfc, with run route-8, and release 1.3 is commit b478031, with run clip-4 (above). Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
+Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, release 1.1 is commit 4e254ce, with run route-6, release 1.2 is commit 6badbfc, with run route-8, release 1.3 is commit b478031, with run clip-4, and release 1.4 is the commit that adds `views/1.4`, with run ready-3 (above). Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
 
 | Figure | Release 1.0 (route-3) | Release 1.1 (route-6) | Release 1.2 (route-8) |
 |---|---|---|---|
@@ -110,6 +142,8 @@ Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, r
 Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_power_mw`); release 1.0's were read by `signoff run --only power,ir` on a rebuild of its flow, whose routed database equals route-3's.
 
 ## Status
+
+Release 1.4 is the commit that adds `views/1.4`, written by `make ready-handoff` from run ready-3's database. The run's full `signoff run signoff/gusset_llr_ready.toml` ended `30 passed; failed: rebuilt; not applicable: antenna, levels, record`, because the views were copied from the run's own hand-off while it was going, and `signoff run signoff/gusset_llr_ready.toml --only rebuilt` on the committed views then passed. No full run with the views in place has been made yet, and no release run of release 1.4. In the same build folder releases 1.2 and 1.3 were rebuilt from this release's sources and signed off again with the corrected `mbist` constraints: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every figure as recorded before except one more timed endpoint and one exception fewer (the case analysis on the select). On all three databases the project's scripts pass except the skew goal: the scan shift through all 16 chains, the four-state reset simulations, the hand-off read-backs (release 1.4's within 0.80 ps of flat timing), the SLVT share and the output port drivers. The runs were separate makes in one build folder, not one `make signoff` from a clean checkout (runs/release_1_4.rst). A fresh clone of the release 1.4 sources with an empty HOME ran `.ci/run` to the end with every step passing, in 38.6 minutes beside the sign-off runs.
 
 Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Commit eea1c53 adds to the ECO's configuration a planted fault in the patched copy, which the bench catches, and the release run there ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`. At d5147b1 the release run of release 1.2's configuration on route-9's database, with its views now in `views/1.2`, also ended `SIGNOFF PASS gusset_llr: 31 passed`, and a fresh clone of d5147b1 with an empty HOME ran `.ci/run` in 13.9 minutes with every step passing. Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
 Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst). At ecab057 and 4abea03 the ECO's bench gained three tests (seed reads during traffic, a core reset released under a ring reset, 437 ignored `rx_start` pulses read back at 0x24), and at 4abea03 `signoff run signoff/gusset_llr_clip.toml` on route-10's ECO database ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`.
