@@ -122,7 +122,7 @@ Figures come from run route-8 (runs/route_7.rst), the flow of release 1.2: `make
 
 ## Releases
 
-Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, release 1.1 is commit 4e254ce, with run route-6, release 1.2 is commit 6badbfc, with run route-8, release 1.3 is commit b478031, with run clip-4, and release 1.4 is the commit that adds `views/1.4`, with run ready-3 (above). Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
+Releases are named by commit. Release 1.0 is commit e1fd8e8, with run route-3, release 1.1 is commit 4e254ce, with run route-6, release 1.2 is commit 6badbfc, with run route-8, release 1.3 is commit b478031, with run clip-4, and release 1.4 is commit 296536e, which adds `views/1.4`, with run ready-3 (above). Release 1.2 trims the clock tree by leaf and gate size and orders the scan chains by clock leaf, on the same frozen RTL, outline, macro places and pin order. Against the earlier releases, on each release's final database:
 
 | Figure | Release 1.0 (route-3) | Release 1.1 (route-6) | Release 1.2 (route-8) |
 |---|---|---|---|
@@ -143,7 +143,7 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
-Release 1.4 is the commit that adds `views/1.4`, written by `make ready-handoff` from run ready-3's database. The run's full `signoff run signoff/gusset_llr_ready.toml` ended `30 passed; failed: rebuilt; not applicable: antenna, levels, record`, because the views were copied from the run's own hand-off while it was going, and `signoff run signoff/gusset_llr_ready.toml --only rebuilt` on the committed views then passed. No full run with the views in place has been made yet, and no release run of release 1.4. In the same build folder releases 1.2 and 1.3 were rebuilt from this release's sources and signed off again with the corrected `mbist` constraints: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every figure as recorded before except one more timed endpoint and one exception fewer (the case analysis on the select). On all three databases the project's scripts pass except the skew goal: the scan shift through all 16 chains, the four-state reset simulations, the hand-off read-backs (release 1.4's within 0.80 ps of flat timing), the SLVT share and the output port drivers. The runs were separate makes in one build folder, not one `make signoff` from a clean checkout (runs/release_1_4.rst). A fresh clone of the release 1.4 sources with an empty HOME ran `.ci/run` to the end with every step passing, in 38.6 minutes beside the sign-off runs.
+Release 1.4 is commit 296536e, which adds `views/1.4`, written by `make ready-handoff` from run ready-3's database. The run's full `signoff run signoff/gusset_llr_ready.toml` ended `30 passed; failed: rebuilt; not applicable: antenna, levels, record`, because the views were copied from the run's own hand-off while it was going, and `signoff run signoff/gusset_llr_ready.toml --only rebuilt` on the committed views then passed. No full run with the views in place has been made yet, and no release run of release 1.4. In the same build folder releases 1.2 and 1.3 were rebuilt from this release's sources and signed off again with the corrected `mbist` constraints: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every figure as recorded before except one more timed endpoint and one exception fewer (the case analysis on the select). On all three databases the project's scripts pass except the skew goal: the scan shift through all 16 chains, the four-state reset simulations, the hand-off read-backs (release 1.4's within 0.80 ps of flat timing), the SLVT share and the output port drivers. The runs were separate makes in one build folder, not one `make signoff` from a clean checkout (runs/release_1_4.rst). A fresh clone of the release 1.4 sources with an empty HOME ran `.ci/run` to the end with every step passing, in 38.6 minutes beside the sign-off runs.
 
 Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Commit eea1c53 adds to the ECO's configuration a planted fault in the patched copy, which the bench catches, and the release run there ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`. At d5147b1 the release run of release 1.2's configuration on route-9's database, with its views now in `views/1.2`, also ended `SIGNOFF PASS gusset_llr: 31 passed`, and a fresh clone of d5147b1 with an empty HOME ran `.ci/run` in 13.9 minutes with every step passing. Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
 Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst). At ecab057 and 4abea03 the ECO's bench gained three tests (seed reads during traffic, a core reset released under a ring reset, 437 ignored `rx_start` pulses read back at 0x24), and at 4abea03 `signoff run signoff/gusset_llr_clip.toml` on route-10's ECO database ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`.
