@@ -222,7 +222,6 @@ CLIP_SYNTH = $(CLIP)/flow/results/asap7/gusset_llr/base/1_2_yosys.v
 CLIP_LOGIC = $(CLIP)/logic/results/asap7/clip_logic/base/1_2_yosys.v
 CLIP_RESULTS = $(FLOW_BUILD)/results/asap7/gusset_llr/clip
 CLIP_REPORTS = $(FLOW_BUILD)/reports/asap7/gusset_llr/clip
-CLIP_FINAL = $(CLIP_RESULTS)/6_final.odb
 
 define clip_sum
 	@mkdir -p $(CLIP_STAMPS)
@@ -241,12 +240,6 @@ $(CLIP_STAMPS)/source.done: $(CLIP_STAMPS)/source.sum
 	python3 flow/clip_source.py $(CLIP_SOURCE) --out $(CLIP)/design.json
 	touch $@
 
-# The patched RTL synthesized as the design's own synthesis does it: the reference of equiv
-$(CLIP_STAMPS)/synth.done: $(CLIP_STAMPS)/source.done
-	$(MAKE) --no-print-directory $(CLIP)/flow/stamps/yosys.done FLOW_BUILD=$(CLIP)/flow \
-	  RTL="$$(python3 flow/rtl_files.py --root $(CLIP_SOURCE) files)"
-	touch $@
-
 # The logic that the ECO adds, synthesized with the same settings, and its cells as a Tcl list
 $(CLIP_STAMPS)/logic.sum: eco/clip_logic.sv flow/clip_logic.mk flow/synth.mk FORCE
 	$(clip_sum)
@@ -256,20 +249,13 @@ $(CLIP_STAMPS)/logic.done: $(CLIP_STAMPS)/logic.sum $(CLIP_STAMPS)/synth.done fl
 	python3 flow/eco_clip_cells.py --logic $(CLIP_LOGIC) --synth $(CLIP_SYNTH) --out $(CLIP)/clip_cells.tcl
 	touch $@
 
-# The ECO stage (flow/eco_clip.tcl) writes 6_1_fill.odb of the flow variant clip, whose final
-# report and GDS are then made by the stock steps. Its record is $(CLIP_REPORTS)/6_clip.txt.
-ORFS_CLIP = $(ORFS_LATE) FLOW_VARIANT=clip
+# The ECO stage (flow/eco_clip.tcl) on release 1.2's final database, with the cells of the added logic
 $(STAMPS)/clip.sum: flow/eco_clip.tcl flow/route.mk flow/final_rc.tcl FORCE
 	$(content_sum)
-$(STAMPS)/clip.done: $(STAMPS)/clip.sum $(STAMPS)/eco.done $(CLIP_STAMPS)/logic.done
-	mkdir -p $(CLIP_RESULTS) $(CLIP_REPORTS)
-	cp $(ECO_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(CLIP_RESULTS)/6_final.sdc
-	$(ORFS_CLIP) GUSSET_START=$(abspath $(ECO_RESULTS)) GUSSET_START_CHAINS=$(abspath $(SCAN_REPORT)) \
-	  GUSSET_CLIP_CELLS=$(abspath $(CLIP)/clip_cells.tcl) RUN_SCRIPT=$(CURDIR)/flow/eco_clip.tcl \
-	  RUN_LOG_NAME_STEM=6_0_clip run
-	$(ORFS_CLIP) do-6_report do-gds
-	touch $@
+$(STAMPS)/clip.done: $(STAMPS)/eco.done $(CLIP_STAMPS)/logic.done
+eco_start_clip = $(ECO_RESULTS)
+eco_chains_clip = $(SCAN_REPORT)
+eco_settings_clip = GUSSET_CLIP_CELLS=$(abspath $(CLIP)/clip_cells.tcl)
 
 .PHONY: clip-source clip clip-bench clip-proof clip-handoff clip-handoff-readback clip-scan-shift \
   clip-layout-checks clip-reset-xcheck clip-signoff
@@ -290,45 +276,6 @@ clip-proof: $(CLIP_STAMPS)/source.done
 	! cmp -s $(CLIP_SOURCE)/rtl/llr_map.sv $(CLIP)/proof/saturating/llr_map.sv
 	cd $(CLIP)/proof/saturating && ! sby -f clip_wrap.sby prove > sby.log 2>&1
 	@echo "The proof fails on a saturating counter, as it must"
-
-# Scripts of the project on the ECO's database
-CLIP_HANDOFF = $(CLIP)/handoff
-clip-handoff: $(STAMPS)/clip.done
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(CLIP_RESULTS) $(CLIP_HANDOFF)
-
-clip-handoff-readback:
-	python3 scripts/check_pin_order.py --lef $(CLIP_HANDOFF)/gusset_llr.lef --doc doc/integration.rst
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) READBACK_BOUND_PS=$(READBACK_BOUND_PS) \
-	  scripts/handoff.sh --readback $(CLIP_RESULTS) $(CLIP_HANDOFF)
-
-clip-scan-shift: $(STAMPS)/clip.done
-	python3 scripts/scan_shift.py --odb $(CLIP_FINAL) --chains $(CLIP_REPORTS)/scan_chains.txt --out $(CLIP)/scan_shift \
-	  --threads $(NUM_CORES)
-
-clip-layout-checks: $(STAMPS)/clip.done
-	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(CLIP_FINAL) --spef $(CLIP_RESULTS)/6_final.spef \
-	  --signoff-report $(SIGNOFF_OUT)/gusset_llr_clip/report.json --threads $(NUM_CORES) \
-	  --report $(CLIP)/check_layout.txt
-
-clip-reset-xcheck: $(CLIP_STAMPS)/source.done
-	GUSSET_DESIGN=$(CLIP)/design.json GUSSET_DESIGN_LABEL=clip bash scripts/reset_xcheck.sh
-
-# Sign-off of the ECO and the project's scripts on its database
-clip-signoff: $(STAMPS)/clip.done
-	$(MAKE) --no-print-directory clip-handoff
-	signoff run signoff/gusset_llr_clip.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr_clip; status=$$?; \
-	  $(MAKE) --no-print-directory clip-proof; proof=$$?; \
-	  $(MAKE) --no-print-directory clip-scan-shift; scan=$$?; \
-	  $(MAKE) --no-print-directory clip-layout-checks; layout=$$?; \
-	  $(MAKE) --no-print-directory clip-reset-xcheck; xcheck=$$?; \
-	  $(MAKE) --no-print-directory clip-handoff-readback; readback=$$?; \
-	  echo "ECO: signoff $$status, proof $$proof, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
-	  test $$status -eq 0 -a $$proof -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
-
-# The ECO's model tests and bench on the patched copy (CI)
-clip-bench: $(CLIP_STAMPS)/source.done
-	cd $(CLIP_SOURCE) && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
-	signoff run signoff/gusset_llr_clip.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/clip_bench
 
 # ---------------------------------------------------------------------------
 # Release 1.4: desc_ready held low at the edge at which a core reset takes effect, an ECO on
@@ -356,24 +303,29 @@ $(READY_STAMPS)/source.done: $(READY_STAMPS)/source.sum $(CLIP_STAMPS)/source.do
 	python3 flow/clip_source.py $(READY_SOURCE) --out $(READY)/design.json
 	touch $@
 
-# The patched RTL synthesized as the design's own synthesis does it: the reference of equiv
-$(READY_STAMPS)/synth.done: $(READY_STAMPS)/source.done
-	$(MAKE) --no-print-directory $(READY)/flow/stamps/yosys.done FLOW_BUILD=$(READY)/flow \
-	  RTL="$$(python3 flow/rtl_files.py --root $(READY_SOURCE) files)"
-	touch $@
-
-# The ECO stage (flow/eco_ready.tcl) writes 6_1_fill.odb of the flow variant ready, whose final
-# report and GDS are then made by the stock steps. Its record is $(READY_REPORTS)/6_ready.txt.
-ORFS_READY = $(ORFS_LATE) FLOW_VARIANT=ready
+# The ECO stage (flow/eco_ready.tcl) on release 1.3's final database
 $(STAMPS)/ready.sum: flow/eco_ready.tcl flow/route.mk flow/final_rc.tcl FORCE
 	$(content_sum)
-$(STAMPS)/ready.done: $(STAMPS)/ready.sum $(STAMPS)/clip.done $(READY_STAMPS)/synth.done
-	mkdir -p $(READY_RESULTS) $(READY_REPORTS)
-	cp $(CLIP_RESULTS)/6_final.sdc $(READY_RESULTS)/6_1_fill.sdc
-	cp $(CLIP_RESULTS)/6_final.sdc $(READY_RESULTS)/6_final.sdc
-	$(ORFS_READY) GUSSET_START=$(abspath $(CLIP_RESULTS)) GUSSET_START_CHAINS=$(abspath $(CLIP_REPORTS)/scan_chains.txt) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_ready.tcl RUN_LOG_NAME_STEM=6_0_ready run
-	$(ORFS_READY) do-6_report do-gds
+$(STAMPS)/ready.done: $(STAMPS)/clip.done $(READY_STAMPS)/synth.done
+eco_start_ready = $(CLIP_RESULTS)
+eco_chains_ready = $(CLIP_REPORTS)/scan_chains.txt
+
+# Each ECO release's patched RTL synthesized as the design's own synthesis does it: the reference of equiv
+# The stamp takes the netlist's date, so a change to the bench or cases alone leaves the ECO standing.
+$(CLIP_STAMPS)/synth.done $(READY_STAMPS)/synth.done: build/%/stamps/synth.done: build/%/stamps/source.done
+	$(MAKE) --no-print-directory build/$*/flow/stamps/yosys.done FLOW_BUILD=build/$*/flow \
+	  RTL="$$(python3 flow/rtl_files.py --root build/$*/src files)"
+	touch -r build/$*/flow/stamps/yosys.done $@
+
+# Each ECO stage writes 6_1_fill.odb of a flow variant of its own, whose final report and GDS
+# are then made by the stock steps. Its record is 6_<variant>.txt among the variant's reports.
+$(STAMPS)/clip.done $(STAMPS)/ready.done: $(STAMPS)/%.done: $(STAMPS)/%.sum
+	mkdir -p $(eco_results) $(eco_reports)
+	cp $(eco_start_$*)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(eco_start_$*)/6_final.sdc $(eco_results)/6_final.sdc
+	$(ORFS_LATE) FLOW_VARIANT=$* GUSSET_START=$(abspath $(eco_start_$*)) GUSSET_START_CHAINS=$(abspath $(eco_chains_$*)) \
+	  $(eco_settings_$*) RUN_SCRIPT=$(CURDIR)/flow/eco_$*.tcl RUN_LOG_NAME_STEM=6_0_$* run
+	$(ORFS_LATE) FLOW_VARIANT=$* do-6_report do-gds
 	touch $@
 
 .PHONY: ready-source ready ready-bench ready-handoff ready-handoff-readback ready-scan-shift \
@@ -381,43 +333,50 @@ $(STAMPS)/ready.done: $(STAMPS)/ready.sum $(STAMPS)/clip.done $(READY_STAMPS)/sy
 ready-source: $(READY_STAMPS)/source.done
 ready: $(STAMPS)/ready.done
 
-# Scripts of the project on the ECO's database
-READY_HANDOFF = $(READY)/handoff
-ready-handoff: $(STAMPS)/ready.done
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(READY_RESULTS) $(READY_HANDOFF)
+# ---------------------------------------------------------------------------
+# The project's scripts on the final database of each ECO release
+# ---------------------------------------------------------------------------
 
-ready-handoff-readback:
-	python3 scripts/check_pin_order.py --lef $(READY_HANDOFF)/gusset_llr.lef --doc doc/integration.rst
+# Release 1.3's sign-off also runs the wrap proof
+ECO_RELEASES = clip ready
+eco_checks_clip = proof
+eco_results = $(FLOW_BUILD)/results/asap7/gusset_llr/$*
+eco_reports = $(FLOW_BUILD)/reports/asap7/gusset_llr/$*
+
+$(ECO_RELEASES:%=%-handoff): %-handoff: $(STAMPS)/%.done
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) scripts/handoff.sh $(eco_results) build/$*/handoff
+
+$(ECO_RELEASES:%=%-handoff-readback): %-handoff-readback:
+	python3 scripts/check_pin_order.py --lef build/$*/handoff/gusset_llr.lef --doc doc/integration.rst
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) READBACK_BOUND_PS=$(READBACK_BOUND_PS) \
-	  scripts/handoff.sh --readback $(READY_RESULTS) $(READY_HANDOFF)
+	  scripts/handoff.sh --readback $(eco_results) build/$*/handoff
 
-ready-scan-shift: $(STAMPS)/ready.done
-	python3 scripts/scan_shift.py --odb $(READY_FINAL) --chains $(READY_REPORTS)/scan_chains.txt --out $(READY)/scan_shift \
-	  --threads $(NUM_CORES)
+$(ECO_RELEASES:%=%-scan-shift): %-scan-shift: $(STAMPS)/%.done
+	python3 scripts/scan_shift.py --odb $(eco_results)/6_final.odb --chains $(eco_reports)/scan_chains.txt \
+	  --out build/$*/scan_shift --threads $(NUM_CORES)
 
-ready-layout-checks: $(STAMPS)/ready.done
-	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(READY_FINAL) --spef $(READY_RESULTS)/6_final.spef \
-	  --signoff-report $(SIGNOFF_OUT)/gusset_llr_ready/report.json --threads $(NUM_CORES) \
-	  --report $(READY)/check_layout.txt
+$(ECO_RELEASES:%=%-layout-checks): %-layout-checks: $(STAMPS)/%.done
+	GUSSET_BUILD=$(build_dir) python3 scripts/check_layout.py --odb $(eco_results)/6_final.odb \
+	  --spef $(eco_results)/6_final.spef --signoff-report $(SIGNOFF_OUT)/gusset_llr_$*/report.json \
+	  --threads $(NUM_CORES) --report build/$*/check_layout.txt
 
-ready-reset-xcheck: $(READY_STAMPS)/source.done
-	GUSSET_DESIGN=$(READY)/design.json GUSSET_DESIGN_LABEL=ready bash scripts/reset_xcheck.sh
+$(ECO_RELEASES:%=%-reset-xcheck): %-reset-xcheck: build/%/stamps/source.done
+	GUSSET_DESIGN=build/$*/design.json GUSSET_DESIGN_LABEL=$* bash scripts/reset_xcheck.sh
 
-# Sign-off of the ECO and the project's scripts on its database
-ready-signoff: $(STAMPS)/ready.done
-	$(MAKE) --no-print-directory ready-handoff
-	signoff run signoff/gusset_llr_ready.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr_ready; status=$$?; \
-	  $(MAKE) --no-print-directory ready-scan-shift; scan=$$?; \
-	  $(MAKE) --no-print-directory ready-layout-checks; layout=$$?; \
-	  $(MAKE) --no-print-directory ready-reset-xcheck; xcheck=$$?; \
-	  $(MAKE) --no-print-directory ready-handoff-readback; readback=$$?; \
-	  echo "ECO: signoff $$status, scan-shift $$scan, layout-checks $$layout, reset-xcheck $$xcheck, handoff-readback $$readback"; \
-	  test $$status -eq 0 -a $$scan -eq 0 -a $$layout -eq 0 -a $$xcheck -eq 0 -a $$readback -eq 0
+# Sign-off of the ECO, then every script on its database, each run even when one before it fails
+$(ECO_RELEASES:%=%-signoff): %-signoff: $(STAMPS)/%.done
+	$(MAKE) --no-print-directory $*-handoff
+	signoff run signoff/gusset_llr_$*.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/gusset_llr_$*; \
+	  status=$$?; failed=; test $$status -eq 0 || failed=" signoff"; \
+	  for check in $(eco_checks_$*) scan-shift layout-checks reset-xcheck handoff-readback; do \
+	    $(MAKE) --no-print-directory $*-$$check || failed="$$failed $$check"; \
+	  done; \
+	  echo "ECO $*: failed:$${failed:- none}"; test -z "$$failed"
 
 # The ECO's model tests and bench on the patched copy (CI)
-ready-bench: $(READY_STAMPS)/source.done
-	cd $(READY_SOURCE) && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
-	signoff run signoff/gusset_llr_ready.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/ready_bench
+$(ECO_RELEASES:%=%-bench): %-bench: build/%/stamps/source.done
+	cd build/$*/src && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
+	signoff run signoff/gusset_llr_$*.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/$*_bench
 
 # ---------------------------------------------------------------------------
 # Other targets
