@@ -378,6 +378,12 @@ $(ECO_RELEASES:%=%-bench): %-bench: build/%/stamps/source.done
 	cd build/$*/src && python3 -m pytest -q -rs -p no:cacheprovider tests/test_model.py
 	signoff run signoff/gusset_llr_$*.toml --only design,bench -j $(CI_CORES) --out $(SIGNOFF_OUT)/$*_bench
 
+# The six mutants that survive on release 1.4's sources, each proved equivalent, with the negative
+# controls that must fail (tests/formal/mutants)
+.PHONY: mutant-proofs
+mutant-proofs: $(READY_STAMPS)/source.done
+	bash scripts/mutant_proofs.sh
+
 # ---------------------------------------------------------------------------
 # Other targets
 # ---------------------------------------------------------------------------
@@ -415,7 +421,7 @@ ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory test-model > $(SIGNOFF_OUT)-model.log 2>&1 & model=$$!; \
 	  $(MAKE) --no-print-directory function-checks > $(SIGNOFF_OUT)-function.log 2>&1 & function=$$!; \
-	  $(MAKE) --no-print-directory clip-bench clip-proof ready-bench > $(SIGNOFF_OUT)-clip.log 2>&1 & clip=$$!; \
+	  $(MAKE) --no-print-directory clip-bench clip-proof ready-bench mutant-proofs > $(SIGNOFF_OUT)-clip.log 2>&1 & clip=$$!; \
 	  $(MAKE) --no-print-directory gplace NUM_CORES=$(CI_FLOW_CORES); flow=$$?; \
 	  wait $$model; model_status=$$?; wait $$function; checks=$$?; wait $$clip; clip_status=$$?; \
 	  cat $(SIGNOFF_OUT)-model.log $(SIGNOFF_OUT)-function.log $(SIGNOFF_OUT)-clip.log; \
