@@ -204,16 +204,28 @@ Sign-off ran in the same build folder, every configuration at 4 or 8 jobs beside
      - ``SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, record``
      - wrap proof, scan shift, reset simulation and read-back pass; layout checks fail only the skew goal (54.2 ps)
    * - ``gusset_llr_ready``, release 1.4's
-     - ``SIGNOFF FAIL gusset_llr_ready: 30 passed; failed: rebuilt; not applicable: antenna, levels, record``,
-       then ``--only rebuilt`` passed
+     - ``SIGNOFF PASS gusset_llr_ready: 31 passed; not applicable: antenna, levels, record``, and the
+       release run ``SIGNOFF PASS gusset_llr_ready: 32 passed; not applicable: antenna, levels``
      - scan shift (16 of 16 chains, 0 mismatches), reset simulation and read-back (within 0.80 ps) pass;
        layout checks fail only the skew goal (54.2 ps)
 
-The one failure is ``rebuilt``: ``views/1.4`` did not exist when the run began, and was copied
-from the run's own hand-off (``make ready-handoff``, which the run follows) while it was going.
-``signoff run signoff/gusset_llr_ready.toml --only rebuilt`` on the committed views then passed,
-5 of 5 items. The scripts of release 1.4 were started by hand after the run's make had been
-stopped, and each ran once on this database.
+The first full run of release 1.4's configuration failed only ``rebuilt``: ``views/1.4`` did not
+exist when the run began, and was copied from the run's own hand-off while it was going, after
+which ``--only rebuilt`` passed. With the views committed, ``make ready-signoff NUM_CORES=12
+SIGNOFF_CORES=8`` at 36769f1, on the same database and in the same build folder, redid nothing of
+the flow and ran the hand-off, the sign-off and the scripts (62 minutes, ``rtl`` the longest
+check at 40 minutes)::
+
+    SIGNOFF PASS gusset_llr_ready: 31 passed; not applicable: antenna, levels, record
+    ECO: signoff 0, scan-shift 0, layout-checks 2, reset-xcheck 0, handoff-readback 0
+
+The layout checks fail only the skew goal (54.2 ps), and the read-back stays within 0.80 ps of
+flat timing in every port group. The release run that followed,
+``signoff run signoff/gusset_llr_ready.toml --release -j 10`` (34 minutes), compared the
+recorded figures as well::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gusset_llr_ready: 32 passed; not applicable: antenna, levels
 
 With ``mbist`` leaving the select free, releases 1.2 and 1.3 give every figure as recorded before
 except two: 11 exceptions instead of 12 (the case analysis on the select is gone) and one timed
@@ -252,17 +264,57 @@ release 1.3, from the sign-off reports:
      - 26 of 30, 18 of 20; 99.6%, 98.7%
      - 26 of 30, 18 of 20; 99.6%, 98.7%
 
-The survivors of release 1.4's draw, none in the changed logic: in the whole design a stuck
-bit of the symbol buffer's write word (bit 61), the estimator's ``computing`` term of one
-product, the clear-start condition of ``seeds_cleared`` and the coefficient collar's BIST enable
-term; in control logic the reset synchronizer's stage stuck at 1 in the write-back request's
-reset, and one phase compare of the estimator. They are listed, not yet caught.
+The survivors of release 1.4's draw are the same in every run, and none is in the changed logic.
+Each was read against the RTL and then proved equivalent with SymbiYosys (``make mutant-proofs``,
+``scripts/mutant_proofs.sh`` and ``tests/formal/mutants``, in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no port can show it
+     - Proof
+   * - all 8, ``u_symbuf.write_word[61]`` cleared when not loaded
+     - the bank write enable is loaded at the same edge as the word, so a held word is never written
+     - k-induction on a miter of both symbol buffers cut at the macro pins
+   * - all 10, ``computing`` stuck at 1 in ``first_product``
+     - outside a computation the phase counter rests at 0 or 28, so phase 7 implies computing
+     - k-induction from the first core reset
+   * - all 11, the clear-start condition of ``seeds_cleared`` inverted
+     - the 256-word seed invalidation always ends after the 64-bin histogram clear that starts with it
+     - k-induction on the sequencer, coefficient store, estimator and BIST controller
+   * - all 21, the coefficient collar's chip enable held at 1 in BIST
+     - the extra enabled cycles at each march's end read again the address just read, with no write between
+     - k-induction on both collars under one BIST controller, with a macro model that repeats a read
+   * - control 91, the write-back request never reset
+     - a stray write-back after a one-edge reset is overwritten by the post-reset invalidation before any read
+     - k-induction on the sequencer with two coefficient stores
+   * - control 96, ``phase == 3`` inverted in ``moments_combine``
+     - the second sum is read only at phase 8, and its operands hold from phase 3 on
+     - k-induction from the first core reset
+
+Each proof has a negative control that must fail on its own assertion (a read-back that differs,
+an invalidation cut to 32 or 4 words, a check without the reset, a bound one phase early), and
+the script fails on any other outcome. The twelve runs take 4 minutes::
+
+    all 21       proof          PASS, DONE (PASS, rc=0) in 3 s
+    all 21       neg_reread     FAIL as intended at top.sv:103 in 78 s
+    MUTANT PROOFS PASS: 12 runs as expected
+
+The proofs hold ``scan_en`` at 0, model the macros and the clock gate by small formal models,
+and leave the blocks around each harness as free inputs. Four of them (all 10, all 11, control
+91 and control 96) compare against a copy of the mutated logic written into the harness, not
+against the mutant that the check makes; the script checks only that each mutated line is still
+in the release. Before the proofs, a lockstep simulation of the release against survivors all 8,
+all 21 and control 91 through the bench's 12 runs showed no port difference, while all 8's bit
+differed in up to 26,492 cycles a run. That simulation is not part of the project.
 
 Not run, and still open
 -----------------------
 
 - No single ``make signoff`` from a clean checkout ran at this release: the flow, both ECO
   stages, the three sign-off runs and the scripts ran as separate makes in one build folder
-  (above).
+  (above). Its three sign-offs run one after another, so such a run takes about seven hours on
+  this machine.
 - The ``clk_core`` skew goal (40 ps) stays in signoff/pending.
 - The reset trials cover one pin phase and the idle state.

@@ -10,7 +10,7 @@ Run ready-3 (release 1.4) after routing, north up, each cell coloured by its uni
 
 Release 1.4 mends two faults of release 1.3 (doc/design_review.rst, rows 54 and 55). `desc_ready` was still high at the edge at which a core reset takes effect, so a descriptor offered there completed its handshake and was lost to the reset. It is now low at that edge. And mode `mbist` held the BIST select at 1 by case analysis, so the paths that the select launches into about 1,330 collar mux selects were timed at the core clock in no sign-off mode. `mbist` now leaves the select free. The RTL fix is an ECO on release 1.3's final database: the RTL and bench changes are the patch `eco/desc_ready_reset.patch`, which make applies to a copy of release 1.3's patched sources under `build/ready`, and `flow/eco_ready.tcl` adds an inverter and a NOR2 before the `desc_ready` port buffer, with a buffer of its own on the reset synchronizer's output (doc/plan.rst, section Release 1.4). Releases 1.2 and 1.3 keep their sources and scripts, and their configurations sign them off with the corrected `mbist` constraints. Release 1.4 has its own configuration, `signoff/gusset_llr_ready.toml`, with the locked limits, a `[frozen]` table on release 1.3's final database and its own goals. Its views are in `views/1.4`.
 
-Figures come from run ready-3, `make ready` and its sign-off in the build folder of run clip-5, which rebuilt releases 1.2 and 1.3 from this release's sources on a newly installed machine (runs/release_1_4.rst). Its sign-off run ended `30 passed; failed: rebuilt`, because `views/1.4` was copied from its hand-off while the run was going, and `signoff run --only rebuilt` then passed on the committed views. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
+Figures come from run ready-3, `make ready` and its sign-off in the build folder of run clip-5, which rebuilt releases 1.2 and 1.3 from this release's sources on a newly installed machine (runs/release_1_4.rst). With `views/1.4` committed, its full sign-off run ended `SIGNOFF PASS gusset_llr_ready: 31 passed` and its release run `SIGNOFF PASS gusset_llr_ready: 32 passed`. Every layout figure rests on the typical-only SRAM views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Figures come from run ready-3, `make ready` and its sign-off in the build folder
 | Final netlist against the patched RTL | matches | matches | signoff equiv, rtl |
 | BIST and the bench runs on the routed netlist | pass | 24 of 24 gate simulations (synthesized and routed netlists) | signoff gatesim |
 | Line and branch coverage | 90% each | 99.6% and 98.7% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the six survivors are proved equivalent | signoff mutants; `make mutant-proofs` |
 | Setup in every mode at SS, TT and FF, the BIST select timed in `mbist` | met | +4.6 ps worst; the select's paths +72.6 ps at SS | signoff slack; `make select-slack` |
 | Hold in every mode at SS, TT and FF | met | +2.3 ps worst (FF); the select's paths +21.3 ps at FF | signoff slack; `make select-slack` |
 | Slew, capacitance and fanout | within limits | no pin over | signoff electrical |
@@ -143,14 +143,14 @@ Power and its clock share are sign-off's `power` figures (`power_mw`, `clock_pow
 
 ## Status
 
-Release 1.4 is commit 296536e, which adds `views/1.4`, written by `make ready-handoff` from run ready-3's database. The run's full `signoff run signoff/gusset_llr_ready.toml` ended `30 passed; failed: rebuilt; not applicable: antenna, levels, record`, because the views were copied from the run's own hand-off while it was going, and `signoff run signoff/gusset_llr_ready.toml --only rebuilt` on the committed views then passed. No full run with the views in place has been made yet, and no release run of release 1.4. In the same build folder releases 1.2 and 1.3 were rebuilt from this release's sources and signed off again with the corrected `mbist` constraints: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every figure as recorded before except one more timed endpoint and one exception fewer (the case analysis on the select). On all three databases the project's scripts pass except the skew goal: the scan shift through all 16 chains, the four-state reset simulations, the hand-off read-backs (release 1.4's within 0.80 ps of flat timing), the SLVT share and the output port drivers. The runs were separate makes in one build folder, not one `make signoff` from a clean checkout (runs/release_1_4.rst). A fresh clone of the release 1.4 sources with an empty HOME ran `.ci/run` to the end with every step passing, in 38.6 minutes beside the sign-off runs.
+Release 1.4 is commit 296536e, which adds `views/1.4`, written by `make ready-handoff` from run ready-3's database. On that database, with the views in place, `make ready-signoff` at 36769f1 ended `SIGNOFF PASS gusset_llr_ready: 31 passed; not applicable: antenna, levels, record`, and `signoff run signoff/gusset_llr_ready.toml --release` ended `SIGNOFF PASS gusset_llr_ready: 32 passed; not applicable: antenna, levels`, with the locked limits, the `[frozen]` table, the goals, the committed views, the planted fault and the recorded figures compared. Its scripts pass except the skew goal: the scan shift through all 16 chains, the four-state reset simulation, the hand-off read-back (within 0.80 ps of flat timing), the SLVT share and the output port drivers. In the same build folder releases 1.2 and 1.3 were rebuilt from this release's sources on a newly installed machine and signed off again with the corrected `mbist` constraints: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every figure as recorded before except one more timed endpoint and one exception fewer (the case analysis on the select). The flow, both ECO stages and the sign-off runs were separate makes in that folder, not one `make signoff` from a clean checkout (runs/release_1_4.rst). The six mutants that survive the draws on release 1.4's sources are each proved equivalent by `make mutant-proofs`, whose negative controls fail as they must.
 
 Release 1.3 is commit b478031, which holds the views that `make clip-handoff` wrote from run clip-4's database. Its release run, `signoff run signoff/gusset_llr_clip.toml --release` at b478031 on that database, ended `SIGNOFF PASS gusset_llr_clip: 31 passed; not applicable: antenna, levels, faults` in 12.9 minutes at 12 jobs, with the locked limits, the `[frozen]` table, the goals, the committed views and the recorded figures compared. On that run's report `make clip-layout-checks` passes all but the skew goal, the IR read-back included (1.59% VDD, 1.01% VSS). Commit eea1c53 adds to the ECO's configuration a planted fault in the patched copy, which the bench catches, and the release run there ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`. At d5147b1 the release run of release 1.2's configuration on route-9's database, with its views now in `views/1.2`, also ended `SIGNOFF PASS gusset_llr: 31 passed`, and a fresh clone of d5147b1 with an empty HOME ran `.ci/run` in 13.9 minutes with every step passing. Before the views were committed, the first full `signoff run signoff/gusset_llr_clip.toml` ended `26 passed; failed: frozen, power, ir, rebuilt`: the views were not yet committed, the configuration named the workload run by release 1.2's name, which the patched bench's runs do not carry, and its `[frozen]` table excepted filler cells that the check does not see change. After those three fixes `signoff run --only power,ir,frozen` on the same database passed. The ECO's scripts passed except the skew goal: the scan shift through all 16 chains of the ECO's routed netlist, the wrap proof, the four-state reset simulation of the patched RTL, the SLVT share, the output port drivers and the hand-off read-back. 
 Route-9 rebuilt release 1.2 with one `make signoff` from a clean checkout of 80c7c42: `SIGNOFF PASS gusset_llr: 30 passed`, its scripts passed except the skew goal, and its final database gives route-8's DEF, netlist, SPEF and GDS (runs/release_1_3.rst). The ECO stage and its sign-off then ran in route-9's build folder at later commits, where make redid only what their inputs changed. Route-10 then ran one `make signoff NUM_CORES=12 SIGNOFF_CORES=12` from a clean checkout of a42f546 on a newly installed machine, through both configurations in 127 minutes: `SIGNOFF PASS gusset_llr: 30 passed` and `SIGNOFF PASS gusset_llr_clip: 31 passed`, every project script on both databases passing except the skew goal, and every sign-off figure equal to route-9's and clip-4's (runs/release_1_3.rst). At ecab057 and 4abea03 the ECO's bench gained three tests (seed reads during traffic, a core reset released under a ring reset, 437 ignored `rx_start` pulses read back at 0x24), and at 4abea03 `signoff run signoff/gusset_llr_clip.toml` on route-10's ECO database ended `SIGNOFF PASS gusset_llr_clip: 32 passed; not applicable: antenna, levels`.
 
 Release 1.2 holds the views that route-8's `make handoff` wrote. Route-8's `signoff run` ended `29 passed; failed: rebuilt`, because the committed views were still release 1.1's, and its scripts passed except the skew goal below: the scan shift through all 16 chains of the routed netlist (128 bits each, 0 mismatches), the four-state reset simulation, the SLVT share, the utilization, the output port drivers and the IR read-back. Release 1.2 is commit 6badbfc, which holds those views, and its release run, `signoff run --release` at 6badbfc on route-8's database, ended `SIGNOFF PASS gusset_llr: 31 passed; not applicable: frozen, antenna, levels` in 17 minutes, with the locked limits, the committed views (`rebuilt`) and the recorded figures compared. The hand-off read-back puts every port group within 0.80 ps of flat timing. A fresh clone of 0d22ee0 with an empty HOME ran `.ci/run` in 15.4 minutes with every step passing.
 
-The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 53.6 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 264.8 ps, meets its 300 ps goal. Three tree designs have now missed the skew goal (runs/route_7.rst), and the item stands in signoff/pending with its best released figure and its causes: the check takes the earliest register by its early arrival, 15 to 20 ps below its late one through the Liberty's pin capacitance ranges; the tree step's estimate overstates the long upper clock nets by branch, so the routed tree parts from the trimmed one by 4 to 21 ps; and the trim's slew limit holds the earliest leaves at BUFx6f. The worst clock pin slew at TT is 59.8 ps, 0.2 ps inside sign-off's limit, on a histogram register behind a leaf that the trim made smaller, so the trim's slew limit cannot be relaxed as it stands. Still open: an ECO stage that must route on a database where the router meets DRT-1231 can stop with violations (route-7, twice, also with the cleanup rounds that the ECO script now runs); route-8's ECO routed clean. Also three mutant survivors (26 of 30 caught) and the typical-only SRAM views under every layout figure.
+The block is not signed off on the plan's skew goal: `make layout-checks` reads `clk_core` skew 53.6 ps against 40 ps, so `make signoff` exits non-zero on that check. Insertion, 264.8 ps, meets its 300 ps goal. Three tree designs have now missed the skew goal (runs/route_7.rst), and the item stands in signoff/pending with its best released figure and its causes: the check takes the earliest register by its early arrival, 15 to 20 ps below its late one through the Liberty's pin capacitance ranges; the tree step's estimate overstates the long upper clock nets by branch, so the routed tree parts from the trimmed one by 4 to 21 ps; and the trim's slew limit holds the earliest leaves at BUFx6f. The worst clock pin slew at TT is 59.8 ps, 0.2 ps inside sign-off's limit, on a histogram register behind a leaf that the trim made smaller, so the trim's slew limit cannot be relaxed as it stands. Still open: an ECO stage that must route on a database where the router meets DRT-1231 can stop with violations (route-7, twice, also with the cleanup rounds that the ECO script now runs); route-8's ECO routed clean. Also the typical-only SRAM views under every layout figure.
 
 The RTL is frozen from commit c4a21bf. The outline is frozen with it: die 211.248 x 132.84 um (28,062 um2), core 209.088 x 130.68 um. After freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. No RTL changed after freeze.
 
@@ -162,9 +162,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, and beside the ECOs' model self-checks and benches on their patched copies (`make clip-bench`, `make ready-bench`) and the wrap proof (`make clip-proof`); then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
+It runs the model's self-checks and `signoff run signoff/gusset_llr.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, and beside the ECOs' model self-checks and benches on their patched copies (`make clip-bench`, `make ready-bench`) the wrap proof (`make clip-proof`) and the proofs of the surviving mutants (`make mutant-proofs`); then the floorplan, scan, constraint and supply checks beside `signoff run --early` on the globally placed database. The scan shift simulation runs in `make signoff`, on the routed netlist.
 
-`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It then runs the ECO (`make clip`: the patched copy, its synthesis, the synthesis of `eco/clip_logic.sv` and `flow/eco_clip.tcl` on the final database) and `make clip-signoff`: the views of release 1.3, `signoff run signoff/gusset_llr_clip.toml`, and the same scripts on the ECO's database (`make clip-proof`, `clip-scan-shift`, `clip-layout-checks`, `clip-reset-xcheck`, `clip-handoff-readback`). Last come release 1.4's ECO (`make ready`: its patched copy, the copy's synthesis and `flow/eco_ready.tcl` on release 1.3's final database) and `make ready-signoff`, with the same scripts (`ready-scan-shift`, `ready-layout-checks`, `ready-reset-xcheck`, `ready-handoff-readback`). It takes hours, and every make in one build folder must be given the same `NUM_CORES`, because the thread count is part of each stage's content stamp. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make select-slack` (the BIST select's worst setup and hold in mode `mbist` at SS, TT and FF on a final database), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
+`make signoff` builds everything to GDS (`make cts`, `make route`, `make finish`, then `make eco`, which repairs the routed database and makes the final database, SPEF and GDS from it), runs the full `signoff run signoff/gusset_llr.toml`, and then the project's own scripts: the scan shift through every chain of the routed netlist (`make scan-shift`), the SLVT share, utilization, clock skew and insertion, output port drivers and the IR read-back (`make layout-checks`), and the four-state reset simulation (`make reset-xcheck`). It then runs the ECO (`make clip`: the patched copy, its synthesis, the synthesis of `eco/clip_logic.sv` and `flow/eco_clip.tcl` on the final database) and `make clip-signoff`: the views of release 1.3, `signoff run signoff/gusset_llr_clip.toml`, and the same scripts on the ECO's database (`make clip-proof`, `clip-scan-shift`, `clip-layout-checks`, `clip-reset-xcheck`, `clip-handoff-readback`). Last come release 1.4's ECO (`make ready`: its patched copy, the copy's synthesis and `flow/eco_ready.tcl` on release 1.3's final database) and `make ready-signoff`, with the same scripts (`ready-scan-shift`, `ready-layout-checks`, `ready-reset-xcheck`, `ready-handoff-readback`). It takes hours, and every make in one build folder must be given the same `NUM_CORES`, because the thread count is part of each stage's content stamp. `make handoff` writes the views for the receiver integrator (doc/integration.rst), and `make handoff-readback` reads them back at a top level. Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make ir-floorplan`, `make cases` (regenerates tests/cases from the model), `make select-slack` (the BIST select's worst setup and hold in mode `mbist` at SS, TT and FF on a final database), `make mutant-proofs` (the formal proofs that the surviving mutants of release 1.4's draws are equivalent, with their negative controls), `make clock-levels` (the core clock's path to its earliest and latest registers stage by stage, and its wiring by layer, on the final database against the tree database).
 
 Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, SymbiYosys with ABC and Yices, Verilator, Icarus Verilog, KLayout, GNU patch, Python 3 with pytest, and `signoff`, which is the project's sign-off.
 

@@ -32,7 +32,7 @@ parasitics and ideal clocks. Every figure rests on the typical-only SRAM views a
 | route-10 | a42f546, clean clone on a new machine, one `make signoff`: release 1.2, the ECO stage and both sign-offs | GDS of both; SIGNOFF PASS gusset_llr (30 passed) and gusset_llr_clip (31 passed); every script passes but the clk_core skew goal | +4.8 (1.2), +4.6 (1.3), sign-off | 0 | +3.7 (1.2), +2.3 (1.3), SS to FF | 0 | 0 router, 0 deck markers | every sign-off figure equal to route-9's and clip-4's; 127 minutes | [release_1_3.rst](release_1_3.rst) |
 | clip-5 | 4fd04ba, `make clip NUM_CORES=12` from an empty build folder on a new machine (releases 1.2 and 1.3), then both sign-offs with mbist's select free | GDS, full sign-off of both (SIGNOFF PASS, 30 and 31 passed), scripts | +4.6 (sign-off, extracted) | 0 | +2.3 (sign-off, SS to FF) | as clip-4 | 0 router, 0 deck markers | 10,285; same layout as clip-4 | [release_1_4.rst](release_1_4.rst) |
 | ready-1, ready-2 | `flow/eco_ready.tcl` by hand on release 1.2's final database | ready-1 stopped in repair (ODB-0370, -87.6 ps into desc_ready at placement); ready-2 stopped in routing | not reached | | | | | 3 cells added | [release_1_4.rst](release_1_4.rst) |
-| ready-3 | 4fd04ba, `make ready NUM_CORES=12` in clip-5's folder; release 1.4 | GDS, full sign-off (30 passed; rebuilt failed before the views were committed, then passed), views, read-back, scripts | +4.6 (sign-off, extracted) | 0 | +2.3 (sign-off, SS to FF) | incremental | 0 router, 0 deck markers | 10,285; 3 cells added, 5 nets routed again | [release_1_4.rst](release_1_4.rst) |
+| ready-3 | 4fd04ba, `make ready NUM_CORES=12` in clip-5's folder; release 1.4 | GDS, full sign-off (30 passed; rebuilt failed before the views were committed, then passed), views; at 36769f1 `make ready-signoff` SIGNOFF PASS (31 passed) and the release run SIGNOFF PASS (32 passed); read-back, scripts | +4.6 (sign-off, extracted) | 0 | +2.3 (sign-off, SS to FF) | incremental | 0 router, 0 deck markers | 10,285; 3 cells added, 5 nets routed again | [release_1_4.rst](release_1_4.rst) |
 
 Studies on existing databases, without a flow run of their own:
 
