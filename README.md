@@ -173,10 +173,10 @@ Required tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with re
 | rtl/ | SystemVerilog RTL, top `gusset_llr`; rtl/mem holds the macro wrappers with their BIST collars |
 | tb/ | top-level testbench and the behavioural SRAM models |
 | model/ | bit-accurate reference model, channel model and case generator |
-| tests/ | generated cases (tests/cases) and the model's self-checks |
+| tests/ | generated cases (tests/cases), the model's self-checks, the planted faults of the ECO configurations (tests/faults) and the formal harnesses of the mutant proofs (tests/formal/mutants) |
 | constraints/ | SDC by mode: func, shift, mbist |
 | flow/ | OpenROAD-flow-scripts configuration (config.mk to placement, route.mk after it) and the project's own floorplan, power grid, scan, placement and clock tree hooks, the repair ECO on the routed database, the LLR_CLIPPED ECO (eco_clip.tcl with its cell list reader and synthesis settings), the desc_ready ECO (eco_ready.tcl) and the BIST select's timing report |
-| scripts/ | flow-side checks, scan shift simulation, layout checks and hand-off |
+| scripts/ | flow-side checks, scan shift simulation, layout checks, hand-off and the mutant proofs |
 | signoff/ | sign-off configurations of release 1.2 and of the ECOs of releases 1.3 and 1.4, their shared settings, and the locked limits |
 | doc/ | plan, interface, integration notes and design review |
 | runs/ | run table and records |
