@@ -297,12 +297,15 @@ Each proof has a negative control that must fail on its own assertion (a read-ba
 an invalidation cut to 32 or 4 words, a check without the reset, a bound one phase early), and
 the script fails on any other outcome. The twelve runs take 4 minutes::
 
-    all 21       proof          PASS, DONE (PASS, rc=0) in 3 s
-    all 21       neg_reread     FAIL as intended at top.sv:103 in 78 s
+    all 21       proof          PASS, DONE (PASS, rc=0) in 2 s
+    all 21       neg_reread     FAIL as intended at top.sv:84 in 77 s
     MUTANT PROOFS PASS: 12 runs as expected
 
 The proofs hold ``scan_en`` at 0, model the macros and the clock gate by small formal models,
-and leave the blocks around each harness as free inputs. Four of them (all 10, all 11, control
+and leave the blocks around each harness as free inputs: the harness tops have no ports, every
+input that no block drives is made free before ``prep``, and the moment accumulators and the
+second coefficient store are cut at their outputs from the real RTL. An input left out of an
+instance by mistake would therefore widen a proof, not fail it. Four of them (all 10, all 11, control
 91 and control 96) compare against a copy of the mutated logic written into the harness, not
 against the mutant that the check makes; the script checks only that each mutated line is still
 in the release. Before the proofs, a lockstep simulation of the release against survivors all 8,

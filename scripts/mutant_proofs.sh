@@ -144,7 +144,7 @@ for variant in release mutant neg; do
   mkdir -p "$all8/$variant/rtl/mem"
   cp "$rtl/symbuf.sv" "$all8/$variant/rtl/"
   cp "$rtl/mem/mbist_collar.sv" "$rtl/mem/mem_regfile.sv" "$all8/$variant/rtl/mem/"
-  cp "$harness/all8/cut.ys" "$harness/all8/regfile_blackbox.v" "$all8/$variant/"
+  cp "$harness/all8/cut.ys" "$source_dir/tb/models/fakeregfile_128x64.v" "$all8/$variant/"
 done
 cp "$mutants/all8/symbuf.sv" "$all8/mutant/rtl/"
 # The negative mutant clears bit 61 of the loaded word, so it writes a wrong bit
@@ -191,8 +191,8 @@ control "all 8" neg2 "$all8/neg2" all8.sby bmc miter.sv \
 est=$work/est
 for run in proof neg_noreset neg_early; do
   mkdir -p "$est/$run"
-  cp "$rtl/est.sv" "$rtl/divider.sv" "$rtl/common/clock_gate.sv" "$est/$run/"
-  cp "$common/formal_clock.v" "$common/icg_formal.sv" "$common/est_moments_free.sv" "$est/$run/"
+  cp "$rtl/est.sv" "$rtl/est_moments.sv" "$rtl/divider.sv" "$rtl/common/clock_gate.sv" "$est/$run/"
+  cp "$common/formal_clock.v" "$common/icg_formal.sv" "$est/$run/"
   cp "$harness/est/top.sv" "$harness/est/est_checks.sv" "$harness/est/est.sby" "$est/$run/"
 done
 # neg_noreset checks the all 10 equality from an arbitrary start
@@ -214,10 +214,10 @@ control "control 96" neg_early "$est/neg_early" est.sby bmc est_checks.sv \
 seq=$work/seq
 for run in proof neg_short; do
   mkdir -p "$seq/$run"
-  cp "$rtl/burst_seq.sv" "$rtl/coef_store.sv" "$rtl/est.sv" "$rtl/mbist_ctrl.sv" "$rtl/divider.sv" "$seq/$run/"
+  cp "$rtl/burst_seq.sv" "$rtl/coef_store.sv" "$rtl/est.sv" "$rtl/est_moments.sv" "$rtl/mbist_ctrl.sv" "$rtl/divider.sv" \
+    "$rtl/mem/mem_coef.sv" "$rtl/mem/mbist_collar.sv" "$seq/$run/"
   cp "$rtl/common/gusset_pkg.sv" "$rtl/common/clock_gate.sv" "$seq/$run/"
-  cp "$common/formal_clock.v" "$common/icg_formal.sv" "$common/est_moments_free.sv" "$common/mem_coef_free.sv" \
-    "$seq/$run/"
+  cp "$common/formal_clock.v" "$common/formal_free.v" "$common/icg_formal.sv" "$common/fakeram_formal.sv" "$seq/$run/"
   cp "$harness/seq/top.sv" "$harness/seq/seeds_shadow.sv" "$harness/seq/seq_helpers.sv" "$harness/seq/seq.sby" \
     "$seq/$run/"
 done

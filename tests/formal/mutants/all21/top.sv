@@ -1,18 +1,14 @@
-// Release and all 21 mutant mem_coef on free inputs under one BIST controller
-module top (
-  input logic        rst,
-  input logic        ce,
-  input logic        we,
-  input logic [7:0]  addr,
-  input logic [63:0] wdata,
-  input logic        start,
-  input logic        start_inject,
-  input logic [4:0]  start_inject_index,
-  input logic        idle,
-  input logic [16:1] bist_fail_other
-);
+// Release and all 21 mutant mem_coef under one BIST controller. The controller inputs that
+// no block drives are left unconnected and free.
+module top;
   logic clk;
   formal_clock u_clock (.clk (clk));
+
+  // Free inputs shared by the blocks
+  logic        rst, ce, we;
+  logic [7:0]  addr;
+  logic [63:0] wdata;
+  logic [16:1] bist_fail_other;
 
   logic        bist_sel, bist_we, bist_re, bist_data, bist_expect;
   logic [7:0]  bist_addr;
@@ -21,27 +17,12 @@ module top (
   logic        fail_release, fail_mutant;
 
   mbist_ctrl u_mbist_ctrl (
-    .clk (clk), .rst (rst), .scan_en (1'b0),
-    .start (start), .start_inject (start_inject), .start_inject_index (start_inject_index),
-    .idle (idle), .bist_fail ({bist_fail_other, fail_release}), .start_done (), .start_refused (),
-    .bist_sel (bist_sel), .bist_we (bist_we), .bist_re (bist_re), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_expect (bist_expect), .bist_inject (bist_inject),
-    .bist_busy (), .bist_done (), .bist_pass (), .bist_fail_index (), .run_done ()
+    .clk, .rst, .scan_en (1'b0), .bist_fail ({bist_fail_other, fail_release}),
+    .bist_sel, .bist_we, .bist_re, .bist_addr, .bist_data, .bist_expect, .bist_inject
   );
 
-  mem_coef u_release (
-    .clk (clk), .rst (rst), .ce (ce), .we (we), .addr (addr), .wdata (wdata), .rdata (rdata_release),
-    .bist_sel (bist_sel), .bist_we (bist_we), .bist_re (bist_re), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_expect (bist_expect), .bist_inject (bist_inject[0]),
-    .bist_fail (fail_release)
-  );
-
-  mem_coef_mutant u_mutant (
-    .clk (clk), .rst (rst), .ce (ce), .we (we), .addr (addr), .wdata (wdata), .rdata (rdata_mutant),
-    .bist_sel (bist_sel), .bist_we (bist_we), .bist_re (bist_re), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_expect (bist_expect), .bist_inject (bist_inject[0]),
-    .bist_fail (fail_mutant)
-  );
+  mem_coef u_release (.*, .rdata (rdata_release), .bist_inject (bist_inject[0]), .bist_fail (fail_release));
+  mem_coef_mutant u_mutant (.*, .rdata (rdata_mutant), .bist_inject (bist_inject[0]), .bist_fail (fail_mutant));
 
   // Macro pins and state of both copies
   logic        ce_release, we_release, ce_mutant, we_mutant;

@@ -1,5 +1,9 @@
 # symbuf with its collars, every flop as an output and every macro pin as a port
-read_verilog -sv regfile_blackbox.v
+
+# The macro is a blackbox taken from its kit model, so that its pins can be cut
+plugin -i slang
+read_slang --ignore-initial --top fakeregfile_128x64 fakeregfile_128x64.v
+blackbox fakeregfile_128x64
 read_verilog -sv rtl/mem/mbist_collar.sv rtl/mem/mem_regfile.sv rtl/symbuf.sv
 hierarchy -top symbuf
 proc
