@@ -349,7 +349,7 @@ A seed write and the trainer's write-back can meet on one ONU. The rules give th
    * - Ring read at any time
      - Returns the word stored at that moment.
    * - Ring access during a core reset, its post-reset clear or BIST
-     - Carried out after the clear, so a write is not lost to the invalidation. The exception is an access whose done rises in the three ring cycles after the reset in which the ring still shows the last snapshot. Such a write was carried out before the reset and is lost to the invalidation.
+     - Carried out after the clear, so a write is not lost to the invalidation. The exception is an access whose done rises in the three ring cycles after the reset in which the ring still shows the last snapshot. Such a write may be lost to the invalidation or carried out again after the clear.
 
 BIST
 ----
